@@ -12,7 +12,7 @@ FLOW_COMMON := flow/platform.tcl flow/open.tcl
 YOSYS := yosys -q
 OPENROAD := openroad -exit -no_init
 
-SLICE_SIZE ?= 83.3
+SLICE_SIZE ?= 86.0
 SLICE_ADDER_MAP ?=
 SLICE_DENSITY ?= 0.68
 SLICE_SDC ?= constraints/srx_slice.func.sdc
@@ -84,6 +84,9 @@ $(SLICE_VIEWS) &: $(S)/abstract.hash
 	$(call run_log,$(SLICE_ENV) IN=$(S)/detail_place.odb CORNER=SS $(OPENROAD) flow/slice/abstract.tcl,$(S)/abstract_SS.log)
 	$(call run_log,$(SLICE_ENV) IN=$(S)/detail_place.odb CORNER=FF $(OPENROAD) flow/slice/abstract.tcl,$(S)/abstract_FF.log)
 
+# The back end of the slice: stitching, tree, routing, GDS and the routed views
+include flow/backend.mk
+
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-abstract
 slice-synth: $(S)/synth.v
 slice-floorplan: $(S)/floorplan.odb
@@ -97,12 +100,21 @@ slice-abstract: $(S)/srx_slice.lef
 T := $(BUILD)/top
 TOP_WEST ?= 30
 TOP_EAST ?= 14
-TOP_SPINE ?= 40
+TOP_SPINE ?= 68
 TOP_BAND ?= 5
 TOP_CHANNEL ?= 12
 TOP_DENSITY ?= 0.60
 TOP_SDC_FILES := $(TOP_SDC) $(filter-out $(TOP_SDC),$(wildcard constraints/srx_top.common.sdc))
-TOP_ENV := DESIGN=srx_top OUT=$(T) THREADS=$(THREADS) TOP_LAYER=M7 SDC=$(TOP_SDC) SLICE_VIEWS=$(S)
+TOP_ENV := DESIGN=srx_top OUT=$(T) THREADS=$(THREADS) TOP_LAYER=M7 SDC=$(TOP_SDC) SLICE_VIEWS=$(T)/slice_views
+
+# The top is built on the routed slice's views, copied under the names that the flow reads for each corner.
+TOP_SLICE_VIEWS := $(T)/slice_views/srx_slice.lef $(T)/slice_views/srx_slice_SS.lib $(T)/slice_views/srx_slice_FF.lib
+$(T)/slice_views/srx_slice.lef: $(V)/srx_slice.lef
+	@mkdir -p $(@D)
+	cp $< $@
+$(T)/slice_views/srx_slice_%.lib: $(SLICE_BACKEND_VIEWS)
+	@mkdir -p $(@D)
+	cp $(V)/srx_slice_$(shell echo $* | tr A-Z a-z).lib $@
 
 $(T)/synth.hash: $(RTL) flow/synth.tcl flow/platform.tcl FORCE
 	$(hash)
@@ -110,35 +122,35 @@ $(T)/synth.v: $(T)/synth.hash
 	$(call run_log,DESIGN=srx_top OUT=$(T) PERIOD_PS=$(PERIOD_PS) BLACKBOXES=srx_slice RTL="$(RTL)" $(YOSYS) -c flow/synth.tcl,$(T)/synth.log)
 
 $(T)/floorplan.hash: private VARS = west $(TOP_WEST) east $(TOP_EAST) spine $(TOP_SPINE) band $(TOP_BAND) channel $(TOP_CHANNEL)
-$(T)/floorplan.hash: $(T)/synth.v $(SLICE_VIEWS) flow/top/floorplan.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
+$(T)/floorplan.hash: $(T)/synth.v $(TOP_SLICE_VIEWS) flow/top/floorplan.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
 	$(hash)
 $(T)/floorplan.odb: $(T)/floorplan.hash
 	$(call run_log,$(TOP_ENV) NETLIST=$(T)/synth.v TOP_WEST=$(TOP_WEST) TOP_EAST=$(TOP_EAST) TOP_SPINE=$(TOP_SPINE) \
 	  TOP_BAND=$(TOP_BAND) TOP_CHANNEL=$(TOP_CHANNEL) $(OPENROAD) flow/top/floorplan.tcl,$(T)/floorplan.log)
 
-$(T)/pdn.hash: $(T)/floorplan.odb $(SLICE_VIEWS) flow/top/pdn.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
+$(T)/pdn.hash: $(T)/floorplan.odb $(TOP_SLICE_VIEWS) flow/top/pdn.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
 	$(hash)
 $(T)/pdn.odb: $(T)/pdn.hash
 	$(call run_log,$(TOP_ENV) IN=$(T)/floorplan.odb $(OPENROAD) flow/top/pdn.tcl,$(T)/pdn.log)
 
-$(T)/scan.hash: $(T)/pdn.odb $(SLICE_VIEWS) flow/scan_swap.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
+$(T)/scan.hash: $(T)/pdn.odb $(TOP_SLICE_VIEWS) flow/scan_swap.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
 	$(hash)
 $(T)/scan.odb: $(T)/scan.hash
 	$(call run_log,$(TOP_ENV) IN=$(T)/pdn.odb $(OPENROAD) flow/scan_swap.tcl,$(T)/scan.log)
 
 # Tap broadcast buffers and the fences of the reduction and the accumulators
-$(T)/spine.hash: $(T)/scan.odb $(SLICE_VIEWS) flow/top/spine.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
+$(T)/spine.hash: $(T)/scan.odb $(TOP_SLICE_VIEWS) flow/top/spine.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
 	$(hash)
 $(T)/spine.odb: $(T)/spine.hash
 	$(call run_log,$(TOP_ENV) IN=$(T)/scan.odb $(OPENROAD) flow/top/spine.tcl,$(T)/spine.log)
 
 $(T)/global_place.hash: private VARS = density $(TOP_DENSITY)
-$(T)/global_place.hash: $(T)/spine.odb $(SLICE_VIEWS) flow/global_place.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
+$(T)/global_place.hash: $(T)/spine.odb $(TOP_SLICE_VIEWS) flow/global_place.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
 	$(hash)
 $(T)/global_place.odb: $(T)/global_place.hash
 	$(call run_log,$(TOP_ENV) IN=$(T)/spine.odb PLACE_DENSITY=$(TOP_DENSITY) $(OPENROAD) flow/global_place.tcl,$(T)/global_place.log)
 
-$(T)/detail_place.hash: $(T)/global_place.odb $(SLICE_VIEWS) flow/detail_place.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
+$(T)/detail_place.hash: $(T)/global_place.odb $(TOP_SLICE_VIEWS) flow/detail_place.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
 	$(hash)
 $(T)/detail_place.odb: $(T)/detail_place.hash
 	$(call run_log,$(TOP_ENV) IN=$(T)/global_place.odb $(OPENROAD) flow/detail_place.tcl,$(T)/detail_place.log)
@@ -146,7 +158,7 @@ $(T)/detail_place.odb: $(T)/detail_place.hash
 # Trial clk_dsp trunk to the ten regional gates, measured at SS and FF
 TRUNK_STAGES ?= 4
 $(T)/trunk.hash: private VARS = stages $(TRUNK_STAGES)
-$(T)/trunk.hash: $(T)/detail_place.odb $(SLICE_VIEWS) flow/top/trunk.tcl flow/top/trunk_latency.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
+$(T)/trunk.hash: $(T)/detail_place.odb $(TOP_SLICE_VIEWS) flow/top/trunk.tcl flow/top/trunk_latency.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
 	$(hash)
 $(T)/trunk.odb: $(T)/trunk.hash
 	$(call run_log,$(TOP_ENV) IN=$(T)/detail_place.odb TRUNK_STAGES=$(TRUNK_STAGES) TOP_BAND=$(TOP_BAND) TOP_SPINE=$(TOP_SPINE) \
@@ -155,14 +167,15 @@ $(T)/trunk.odb: $(T)/trunk.hash
 	$(call run_log,$(TOP_ENV) IN=$(T)/trunk.odb CORNER=FF $(OPENROAD) flow/top/trunk_latency.tcl,$(T)/trunk_FF.log)
 
 # Trial global route with the congestion map of the spine
-$(T)/global_route.hash: $(T)/detail_place.odb $(SLICE_VIEWS) flow/top/global_route.tcl flow/top/spine_cut.tcl flow/top/congestion_map.py $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
+$(T)/global_route.hash: $(T)/detail_place.odb $(TOP_SLICE_VIEWS) flow/top/global_route.tcl flow/top/spine_cut.tcl flow/top/congestion_map.py $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
 	$(hash)
 $(T)/global_route.odb: $(T)/global_route.hash
 	$(call run_log,$(TOP_ENV) IN=$(T)/detail_place.odb $(OPENROAD) flow/top/global_route.tcl,$(T)/global_route.log)
 	$(call run_log,$(TOP_ENV) IN=$(T)/global_route.odb $(OPENROAD) flow/top/spine_cut.tcl,$(T)/spine_cut.log)
+	@test -f $(T)/global_route_congestion.rpt || : > $(T)/global_route_congestion.rpt
 	@python3 flow/top/congestion_map.py $(T)/global_route_congestion.rpt \
 	  $$(sed -n 's/^die_um *\([0-9.]*\) x \([0-9.]*\)/\1,\2/p' $(T)/floorplan.rpt),$$(sed -n 's/^die_um *\([0-9.]*\) x.*/\1/p' $(S)/floorplan.rpt),$(TOP_WEST),$(TOP_BAND),$(TOP_SPINE),$(TOP_CHANNEL) 2.2 \
-	  | { echo "viewbox 0 0 910 477"; echo "fill black rectangle 0,0 910,477"; cat; } > $(T)/global_route_congestion.mvg
+	  > $(T)/global_route_congestion.mvg
 	@convert mvg:$(T)/global_route_congestion.mvg -colors 32 $(T)/global_route_congestion.png
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-spine top-global-place top-place top-trunk top-global-route

@@ -28,6 +28,12 @@ with the stock script counted 22,617 cells a slice at T = 2, 31,219 at 3 and
 With it a slice has 32 taps, the broadcast carries 192 bits and each
 gradient bus 224 bits.
 
+The RTL is frozen at commit dff915d, the last commit that changed ``rtl/``.
+A slice built from it grows 12.8% in cell area from synthesis to routing
+(3,540.7 to 3,995.2 um2), from which the slice outline is fixed at
+85.992 um. Any later RTL change needs a reason from a report, a review or a
+failing test, and is listed with that reason in the run records.
+
 Number formats
 --------------
 
@@ -612,35 +618,38 @@ arrive and the gradients leave.
 Slice outline
 ~~~~~~~~~~~~~
 
-A slice is a square of side S. S is set from the cell area measured after
-the scan swap and the repairs of placement, because synthesis leaves out
-both. We measured at T = 2:
+A slice is a square of side S. S is set from the cell area of the routed
+slice, because synthesis leaves out the scan swap, the clock tree and the
+repairs. The first routed slice (side 83.304 um) grew 12.5% from synthesis
+to routing and came out at 61.3% utilization, so the outline was fixed at RTL
+freeze from that growth and measured again on a slice built from the frozen
+RTL. At T = 2:
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - cell area after synthesis (28,443 cells)
-     - 3,550.7 um2
-   * - cell area after scan swap and placement repair, without taps
-     - 3,682.5 um2
-   * - allowance for the clock tree and hold buffers (estimate, 3%)
-     - 110.5 um2
-   * - tap cells (1,053)
-     - 30.7 um2
+   * - cell area after synthesis, with taps (28,082 cells)
+     - 3,540.7 um2
+   * - cell area after routing, with taps (30,433 cells)
+     - 3,995.2 um2
+   * - growth from synthesis to routing
+     - 12.8%
    * - core area at 58% utilization
-     - 6,592 um2, a side of 81.2 um
+     - 6,888 um2, a side of 83.0 um
    * - pin margin on each side
      - 1.08 um
    * - S
-     - 83.304 um
+     - 85.992 um
+   * - routed utilization
+     - 57.0%
 
-The growth from synthesis to placement is 3.7%: the scan flops add 5.3% and
-timing-driven placement removes some of the synthesis buffers. The core is
-300 rows (81.0 um) by 81.108 um. At placement it is 56.5% full, and with the
-allowance 58.2%. The allowance is replaced by the measured growth once the
-first clock tree is built.
+The core is 310 rows (83.7 um) by 83.808 um. At placement the slice is
+52.5% full, and the clock tree and repairs add 8.4% from placement to
+routing, so a placed slice must stay within 53.5%. The slice was built at this
+outline from the frozen RTL and routed with no DRC markers (``slice_final``
+in the run records).
 
 S is 0.024 um above a multiple of the 0.048 um pitch of M4 and M5, whose
 tracks lie at 0.012 + 0.048k. A pin centre at x in the slice lands at
@@ -702,13 +711,13 @@ Top outline
      - 30 um
      - clock ports and muxes, AHB, scan, register port, sequencer, SRAMs
    * - slices
-     - 4 x 83.304 um, two rows
+     - 4 x 85.992 um, two rows
      - slices 0 to 3 west to east in R0, 4 to 7 east to west in R180
    * - channels between slices
      - 11.976 um
      - neighbour nets and repeaters
    * - spine
-     - 40 um
+     - 68 um
      - column registers, reduction, accumulators, regional gates, broadcast
    * - east head
      - 14.088 um
@@ -717,9 +726,9 @@ Top outline
      - 5 um, north and south
      - sample port buffers, ``clk_adc`` muxes
 
-The die is 413.232 x 216.624 um (1.91 to 1), with every slice origin and
+The die is 423.984 x 249.984 um (1.70 to 1), with every slice origin and
 both sizes on the 0.048 um grid. A column's step, a slice and a channel
-(95.304 um), is rounded down to the grid (95.28 um), so the channels are
+(97.992 um), is rounded down to the grid (97.968 um), so the channels are
 11.976 um, within the 12 um limit, and the east head takes the remainder. The four SRAMs stand in the west head, 2 um
 from the die edge and mirrored (MY) so that their pins face east: the two
 training memories 4 um from the spine on either side, presets and snapshots
@@ -735,7 +744,8 @@ the spine, on M2, M4 and M6, because the slices block M1 to M6 and M7 runs
 north to south. Per micron of spine height M4 has 20.8 tracks and M6 has
 13.4 once its straps are taken out, and the global router keeps 75% of
 each, so the buses have 25.7 tracks a micron. M2 serves the spine's own
-cells. A 40 um spine therefore carries about 1,030 bus nets at any cut.
+cells. A 40 um spine therefore carries about 1,030 bus nets at any cut, and
+a 68 um spine about 1,750.
 
 The worst cut is just west of the centre. With the pair and half sums
 built as separate adders, it carries 288 half sums, the 192 tap bits and
@@ -754,9 +764,14 @@ the half sums against the centre region, and the accumulators and sums at
 the centre, with their spine registers locked in its middle. When
 synthesis merges the eight-way sum into one carry-save tree, it places no
 fences, because raw gradients then have to reach the centre anyway. The
-cut then carries about 1,700 nets, which would need a spine of
-1,700 / 25.7 = 67 um and a die 27 um taller. The spine stays at 40 um on
-the condition that the netlist keeps the column adders.
+cut then carries about 1,700 nets, which needs a spine of
+1,700 / 25.7 = 67 um.
+
+Our synthesis merges the tree. A 40 um spine overflowed the trial global
+route by 8,769 at the centre, and a netlist that kept the column adders
+could not be placed inside fences, so the spine is 68 um and the die 28 um
+taller than planned. The same netlist then routed globally without overflow
+(``top_global_route`` in the run records), with 1,678 nets at the west cut.
 
 The top routes to M7, and M8 and M9 carry power only. Its grid adds M7 straps
 (0.544 um at 10.8 um) over the whole die, which drop onto the slices' M6
@@ -764,3 +779,50 @@ straps, and M8 and M9 straps 1.6 um wide at 20 um, so that each rail has a
 strap under every assumed bump site (a VDD and a VSS site every 40 um). The
 SRAMs' M4 rails reach M7 through M5 and M6 straps of their own. The top has
 2% of the supply for its drop, on top of the slice's 1%.
+
+Scan chains of the top
+----------------------
+
+The top has 18 chains, each from ``scan_in[n]`` to ``scan_out[n]`` on the
+west edge. Chains 0 to 15 pass through the slices, and chains 16 and 17 hold
+the top's own flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock in func mode
+     - flops
+   * - 2s (slice s)
+     - ``clk_dsp``
+     - slice s's chain 0
+   * - 2s+1 (slice s)
+     - ``clk_adc[s]``
+     - slice s's chain 1
+   * - 16
+     - ``clk_dsp``
+     - every top flop on the trunk or behind a ``clk_dsp`` gate
+   * - 17
+     - ``clk_fab``
+     - every top flop on ``clk_fab``
+
+The stitching step finds each top flop's clock by following it back
+through buffers, clock gates and the test muxes to the ports. Every flop
+must reach ``scan_clk`` and exactly one of ``clk_dsp`` and ``clk_fab``, and
+the step stops on any other source. The order follows the placement. A chain
+leaves its ``scan_in`` port along the half of the die that holds the port,
+in serpentine columns 2.16 um wide, and comes back along the other half to
+``scan_out``. As in the slice, no chain ends on a synchronizer's first stage,
+and a chain of odd length has an inverter as its port driver. So every
+``scan_out[n]`` shows the bit that was on ``scan_in[n]`` exactly L rising
+``scan_clk`` edges earlier, where L is the length of chain n (the slice's
+chain length for chains 0 to 15). The step reports the lengths and the
+order. At T = 2 the placed top has 5,455 flops in chain 16 and 543 in
+chain 17.
+
+We use no lockup latches, because each chain stays on one clock root in
+shift mode. Neighbours in a chain can still hang from different regional or
+synthesized gates, whose insertion delays differ by up to the tree's skew,
+while the path from QN to the next SI is short. Shift-mode hold must
+therefore be checked and repaired on the top's clock tree, as it is in the
+slice.

@@ -222,7 +222,7 @@ proc unassigned_ports {patterns} {
 
 # SLICE
 if {$level eq "slice"} {
-  set side_um 83.304
+  set side_um 85.992
 
   item "outline" {
     set width [expr {[$die dx]}]
@@ -231,13 +231,13 @@ if {$level eq "slice"} {
     list $passed "[microns $width] x [microns $height] um" "square, $side_um um"
   }
 
-  # The 58% target holds for the finished slice. Before the clock tree the specification plans 56.5%, which
-  # leaves its allowance for the tree and hold buffers, so that figure applies and is compared to its own 0.1%.
+  # The 58% target holds for the finished slice. Before the clock tree the limit is 53.5%, which leaves room
+  # for the 8.4% that the tree and repairs added from placement to routing.
   set placement_stages {global_place detail_place scan_stitch}
   set finished_stages {cts global_route route final}
   item "utilization" {
     if {$stage in $placement_stages} {
-      set limit 56.5
+      set limit 53.5
       set basis "planned at placement"
     } elseif {$stage in $finished_stages} {
       set limit 58.0
@@ -536,10 +536,10 @@ if {$level eq "slice"} {
 
 # TOP
 if {$level eq "top"} {
-  set die_width 413.232
-  set die_height 216.624
+  set die_width 423.984
+  set die_height 249.984
   set channel_limit 12.0
-  set spine_height 40.0
+  set spine_height 68.0
   set grid_step 0.048
 
   item "outline" {
@@ -602,7 +602,7 @@ if {$level eq "top"} {
       }
     }
 
-    # The spine is about 40 um, within one step of the 0.048 um grid that every slice origin sits on.
+    # The spine is 68 um, within one step of the 0.048 um grid that every slice origin sits on.
     item "spine" {
       set height [expr {$north_y - [[[dict get $slices 0] getBBox] yMax]}]
       list [expr {abs($height - $spine_height * $dbu) <= $grid_step * $dbu}] "[microns $height] um" \

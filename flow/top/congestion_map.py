@@ -17,6 +17,8 @@ for overflow, x0, y0, x1, y1 in pattern.findall(text.replace("\n\t", " ")):
 def box(x0, y0, x1, y1):
     return f"rectangle {x0 * scale:.1f},{(height - y1) * scale:.1f} {x1 * scale:.1f},{(height - y0) * scale:.1f}"
 
+print(f"viewbox 0 0 {width * scale:.0f} {height * scale:.0f}")
+print(f"fill black rectangle 0,0 {width * scale:.0f},{height * scale:.0f}")
 print("fill none stroke gray40")
 for row_y in (band, band + side + spine):
     for column in range(4):
