@@ -1,0 +1,206 @@
+ifndef checks_mk_included
+checks_mk_included := 1
+
+# SETTINGS
+# Included by the main Makefile, or driven alone with 'make -f flow/checks.mk checks', which reads the Makefile for
+# the flow's settings. The checks read the final databases and sign-off reports as they stand and rebuild nothing.
+ifndef SLICE_ENV
+include Makefile
+endif
+CHECKS := $(BUILD)/checks
+REPORTS ?= $(CHECKS)
+CHECK_THREADS := 4
+JUDGE := python3 flow/checks/judge.py
+
+CHECK_TOP_NETLIST ?= $(T)/final.v
+CHECK_TOP_SPEF ?= $(T)/final.spef
+CHECK_TOP_ODB ?= $(T)/final.odb
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/srx_top
+CHECK_SLICE_NETLIST ?= $(S)/final.v
+CHECK_SLICE_SPEF ?= $(S)/final.spef
+CHECK_SLICE_ODB ?= $(S)/final.odb
+CHECK_SLICE_SIGNOFF ?= $(BUILD)/signoff/srx_slice
+CLOCK_SLEW_SDC ?= $(sort $(wildcard constraints/*.sdc))
+
+# LIMITS
+# The specification's targets (ps, percent, um). Slack counts as met at zero.
+SLACK_MIN_PS := 0
+INSERTION_MAX_PS := 595
+SKEW_MAX_PS := 100
+GATE_LATENCY_MAX_PS := 260
+GATE_SPREAD_MAX_PS := 25
+ENABLE_SLACK_MIN_PS := 0
+ADC_SKEW_MAX_PS := 80
+SLVT_MAX_PCT := 25
+UTILIZATION_MAX_PCT := 58
+CHANNEL_MAX_UM := 12
+IR_TOTAL_MAX_PCT := 3
+
+# INPUT HASHES
+# A result is remade when the content or the names of its inputs change. The final databases belong to the flow,
+# which alone may remake them, so they are read here and never named as prerequisites.
+define input_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(wildcard $(1)); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# FLAT TIMING SESSIONS
+# One sta session for each mode and corner. A failed session leaves no data, so its checks cannot pass.
+FLAT := $(CHECKS)/flat
+FLAT_DATA ?= $(FLAT)
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+FLAT_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_SLICE_NETLIST) $(CHECK_SLICE_SPEF)
+FLAT_STEMS = $(addprefix $(FLAT_DATA)/,$(FLAT_SESSIONS))
+FUNC_STEMS = $(addprefix $(FLAT_DATA)/,func_SS func_FF)
+session_mode = $(word 1,$(subst _, ,$(1)))
+
+$(FLAT)/%.hash: FORCE
+	$(call input_hash,$(FLAT_INPUTS) flow/checks/flat_timing.tcl flow/platform.tcl $(wildcard constraints/*.sdc))
+$(FLAT)/%.txt: $(FLAT)/%.hash
+	@rm -f $@
+	@echo "flat timing $* > $(FLAT)/$*.log"
+	@MODE=$(call session_mode,$*) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(FLAT)/$* THREADS=$(CHECK_THREADS) \
+	  TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
+	  SLICE_SPEF=$(CHECK_SLICE_SPEF) TOP_SDC=constraints/srx_top.$(call session_mode,$*).sdc \
+	  SLICE_SDC="constraints/srx_slice.$(call session_mode,$*).sdc constraints/srx_slice.common.sdc" \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit flow/checks/flat_timing.tcl > $(FLAT)/$*.log 2>&1 \
+	  || { rm -f $@; grep -v '^Warning' $(FLAT)/$*.log | tail -5; exit 1; }
+
+.SECONDARY: $(addprefix $(FLAT)/,$(addsuffix .hash,$(FLAT_SESSIONS)))
+.PHONY: flat-sessions flat-sessions-tried
+flat-sessions: $(addprefix $(FLAT)/,$(addsuffix .txt,$(FLAT_SESSIONS)))
+
+flat-sessions-tried:
+	@$(MAKE) --no-print-directory -k -f flow/checks.mk flat-sessions || echo "a flat timing session failed"
+
+# FLOORPLAN CHECK ON THE FINAL DATABASES
+# The floorplan check's own figures are used. Its other items belong to the flow's checks, so its verdict is not.
+$(CHECKS)/floorplan_%.hash: FORCE
+	$(call input_hash,$(CHECK_SLICE_ODB) $(CHECK_TOP_ODB) flow/check_floorplan.tcl)
+$(CHECKS)/floorplan_%.log: $(CHECKS)/floorplan_%.hash
+	@echo "floorplan check $* > $@"
+	@LEVEL=$* ODB=$(if $(filter slice,$*),$(CHECK_SLICE_ODB),$(CHECK_TOP_ODB)) \
+	  $(OPENROAD) -threads $(CHECK_THREADS) flow/check_floorplan.tcl > $@ 2>&1; \
+	  grep -q '^check $*: ' $@ || { mv $@ $@.failed; tail -5 $@.failed; exit 1; }
+
+.SECONDARY: $(CHECKS)/floorplan_slice.hash $(CHECKS)/floorplan_top.hash
+.PHONY: floorplan-logs-tried
+floorplan-logs-tried:
+	@$(MAKE) --no-print-directory -k -f flow/checks.mk $(CHECKS)/floorplan_slice.log $(CHECKS)/floorplan_top.log \
+	  || echo "a floorplan check did not finish"
+
+# CHECKS
+define judge
+	@mkdir -p $(REPORTS)
+	@rm -f $(REPORTS)/$(1).rpt
+	@$(JUDGE) $(1) $(REPORTS)/$(1).rpt $(2)
+endef
+
+CHECK_NAMES := flat-timing clock-insertion regional-gates gate-enables adc-skew slvt-share utilization ir-drop \
+  clock-slew fourstate
+.PHONY: checks $(addprefix check-,$(CHECK_NAMES)) checks-selftest
+
+check-flat-timing: flat-sessions-tried
+	$(call judge,flat-timing,--min-slack $(SLACK_MIN_PS) --sessions $(FLAT_STEMS))
+
+check-clock-insertion: flat-sessions-tried
+	$(call judge,clock-insertion,--insertion $(INSERTION_MAX_PS) --skew $(SKEW_MAX_PS) --sessions $(FUNC_STEMS))
+
+check-regional-gates: flat-sessions-tried
+	$(call judge,regional-gates,--latency $(GATE_LATENCY_MAX_PS) --spread $(GATE_SPREAD_MAX_PS) \
+	  --sessions $(FUNC_STEMS))
+
+check-gate-enables: flat-sessions-tried
+	$(call judge,gate-enables,--min-slack $(ENABLE_SLACK_MIN_PS) --sessions $(FUNC_STEMS))
+
+check-adc-skew: flat-sessions-tried
+	$(call judge,adc-skew,--skew $(ADC_SKEW_MAX_PS) --sessions $(FUNC_STEMS))
+
+check-slvt-share: floorplan-logs-tried
+	$(call judge,slvt-share,--limit $(SLVT_MAX_PCT) \
+	  --slice-log $(CHECKS)/floorplan_slice.log --top-log $(CHECKS)/floorplan_top.log)
+
+check-utilization: floorplan-logs-tried
+	$(call judge,utilization,--utilization $(UTILIZATION_MAX_PCT) --channel $(CHANNEL_MAX_UM) \
+	  --slice-log $(CHECKS)/floorplan_slice.log --top-log $(CHECKS)/floorplan_top.log)
+
+check-ir-drop:
+	$(call judge,ir-drop,--limit $(IR_TOTAL_MAX_PCT) --slice $(CHECK_SLICE_SIGNOFF) --top $(CHECK_TOP_SIGNOFF))
+
+check-clock-slew:
+	$(call judge,clock-slew,--sdc $(CLOCK_SLEW_SDC))
+
+FOURSTATE_REPORT = $(REPORTS)/fourstate.rpt
+check-fourstate:
+	@mkdir -p $(REPORTS)
+	@rm -f $(FOURSTATE_REPORT)
+	@{ echo "Four-state reset simulation (make -f tests/fourstate/fourstate.mk fourstate)"; echo; } > $(FOURSTATE_REPORT)
+	@if $(MAKE) --no-print-directory -f tests/fourstate/fourstate.mk fourstate > $(REPORTS)/fourstate.log 2>&1; then \
+	  { grep '^four-state check' $(REPORTS)/fourstate.log; echo PASS; } >> $(FOURSTATE_REPORT); \
+	else \
+	  tail -n 5 $(REPORTS)/fourstate.log >> $(FOURSTATE_REPORT); \
+	  echo "FAIL: make fourstate failed, see $(REPORTS)/fourstate.log" >> $(FOURSTATE_REPORT); \
+	fi
+	@cat $(FOURSTATE_REPORT)
+	@test "$$(tail -n 1 $(FOURSTATE_REPORT))" = PASS
+
+# Every check runs whatever the others gave, and the target fails if any failed.
+checks:
+	@mkdir -p $(REPORTS)
+	@failed=0; \
+	for name in $(CHECK_NAMES); do \
+	  $(MAKE) --no-print-directory -f flow/checks.mk check-$$name > $(REPORTS)/$$name.out 2>&1 || failed=1; \
+	  verdict=$$(tail -n 1 $(REPORTS)/$$name.rpt 2>/dev/null || echo "FAIL: no report, see $(REPORTS)/$$name.out"); \
+	  skipped=$$(sed -n 's/^Skipped: \([^.]*\).*/, skipped: \1/p' $(REPORTS)/$$name.rpt 2>/dev/null); \
+	  printf '%-16s %s\n' $$name "$$verdict$$skipped"; \
+	done; \
+	exit $$failed
+
+# SELF-TEST
+# Each check runs on a bad input (a limit tightened past any layout, or a damaged copy of its data) and must fail
+# for that reason. The four-state run is left out, because it belongs to the bench.
+SELFTEST := $(CHECKS)/selftest
+checks-selftest: flat-sessions-tried floorplan-logs-tried
+	@rm -rf $(SELFTEST)
+	@mkdir -p $(SELFTEST)/damaged $(SELFTEST)/truncated $(SELFTEST)/slow_adc $(SELFTEST)/ir_slice
+	@for session in $(FLAT_SESSIONS); do \
+	  cp $(FLAT)/$$session.txt $(FLAT)/$${session}_boundary_*.json $(SELFTEST)/damaged/ 2>/dev/null; \
+	  cp $(FLAT)/$$session.txt $(FLAT)/$${session}_boundary_*.json $(SELFTEST)/truncated/ 2>/dev/null; \
+	  cp $(FLAT)/$$session.txt $(SELFTEST)/slow_adc/ 2>/dev/null; \
+	done; true
+	@sed -i '0,/^gate /{/^gate /d}' $(SELFTEST)/damaged/func_FF.txt
+	@sed -i '$$d' $(SELFTEST)/truncated/shift_SS.txt
+	@awk '$$1 == "latency" && $$2 == "clk_adc5" && !done {$$4 += 1000; done = 1} {print}' $(FLAT)/func_SS.txt \
+	  > $(SELFTEST)/slow_adc/func_SS.txt
+	@sed '/"name": "drop\/VDD"/,/"text"/ s/"text": "[0-9.]*/"text": "unreadable/' $(CHECK_SLICE_SIGNOFF)/report.json \
+	  > $(SELFTEST)/ir_slice/report.json
+	@{ cat constraints/srx_top.func.sdc; echo 'set_max_transition -clock_path 60 [all_clocks]'; } > $(SELFTEST)/slew.sdc
+	@failed=0; \
+	expect() { \
+	  label=$$1; name=$$2; pattern=$$3; shift 3; \
+	  if $(MAKE) --no-print-directory -f flow/checks.mk check-$$name REPORTS=$(SELFTEST)/$$label "$$@" \
+	    > $(SELFTEST)/$$label.out 2>&1; then \
+	    echo "$$label: $$name passed on a bad input"; failed=1; return; \
+	  fi; \
+	  verdict=$$(tail -n 1 $(SELFTEST)/$$label/$$name.rpt 2>/dev/null); \
+	  if echo "$$verdict" | grep -q -- "$$pattern"; then echo "$$label: $$name failed as it should: $$verdict"; \
+	  else echo "$$label: $$name failed for another reason: $$verdict"; failed=1; fi; \
+	}; \
+	expect slack_limit flat-timing 'at least 1000000' SLACK_MIN_PS=1000000; \
+	expect truncated_session flat-timing 'cannot run, .*shift_SS.txt does not end' FLAT_DATA=$(SELFTEST)/truncated; \
+	expect insertion_limit clock-insertion 'insertion .*(at most 1)' INSERTION_MAX_PS=1; \
+	expect missing_gate regional-gates 'cannot run, .*func_FF.txt has 9 regional gates' \
+	  FLAT_DATA=$(SELFTEST)/damaged; \
+	expect enable_limit gate-enables 'at least 1000000' ENABLE_SLACK_MIN_PS=1000000; \
+	expect slow_adc adc-skew 'clk_adc5 skew .* at SS' FLAT_DATA=$(SELFTEST)/slow_adc; \
+	expect slvt_limit slvt-share 'SLVT (at most 1' SLVT_MAX_PCT=1; \
+	expect utilization_limit utilization 'utilization .*(at most 1%)' UTILIZATION_MAX_PCT=1; \
+	expect channel_limit utilization 'channels .*(at most 1 um)' CHANNEL_MAX_UM=1; \
+	expect ir_limit ir-drop 'VDD .*(at most 0%)' IR_TOTAL_MAX_PCT=0 CHECK_TOP_SIGNOFF=$(CHECK_SLICE_SIGNOFF); \
+	expect ir_unreadable ir-drop 'cannot run, .*unparsed drop/VDD' CHECK_SLICE_SIGNOFF=$(SELFTEST)/ir_slice; \
+	expect slew_limit clock-slew 'cannot run, .*slew.sdc:[0-9]* sets a clock-path slew limit' \
+	  CLOCK_SLEW_SDC=$(SELFTEST)/slew.sdc; \
+	exit $$failed
+
+endif

@@ -1,0 +1,509 @@
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+
+class CannotRun(Exception):
+    pass
+
+
+class Report:
+    def __init__(self, path, title):
+        self.path = Path(path)
+        self.lines = [title, ""]
+        self.failures = []
+
+    def add(self, *lines):
+        self.lines.extend(lines)
+
+    def table(self, header, rows):
+        widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+        for row in [header] + rows:
+            self.lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+        self.lines.append("")
+
+    def judge(self, passed, reason):
+        if not passed:
+            self.failures.append(reason)
+
+    def finish(self, cannot_run=None):
+        if cannot_run:
+            verdict = f"FAIL: cannot run, {cannot_run}"
+        elif self.failures:
+            verdict = "FAIL: " + "; ".join(self.failures[:4])
+            if len(self.failures) > 4:
+                verdict += f"; and {len(self.failures) - 4} more"
+        else:
+            verdict = "PASS"
+        self.path.parent.mkdir(parents=True, exist_ok=True)
+        self.path.write_text("\n".join(self.lines + [verdict]) + "\n")
+        print(self.path.read_text(), end="")
+        return 2 if cannot_run else (1 if self.failures else 0)
+
+
+def num(value):
+    return f"{value:.10g}"
+
+
+def ps(value):
+    return f"{value:.1f}" if math.isfinite(value) else str(value)
+
+
+# FLAT SESSIONS
+SESSION_KINDS = {
+    "session": 5, "input": 3, "slack": 4, "unclocked": (2, 3), "latency": 5, "gate": 5, "enable": 4,
+}
+
+
+def read_session(stem, mode, corner):
+    path = Path(f"{stem}.txt")
+    if not path.is_file():
+        raise CannotRun(f"{path} is missing (the session failed or did not run, see {stem}.log)")
+    lines = path.read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        raise CannotRun(f"{path} does not end with its 'end' line")
+    session = {"inputs": {}, "slack": {}, "latency": {}, "gate": {}, "enable": {}, "path": path}
+    for number, line in enumerate(lines[:-1], 1):
+        words = line.split()
+        kind = words[0] if words else ""
+        counts = SESSION_KINDS.get(kind, ())
+        if len(words) not in (counts if isinstance(counts, tuple) else (counts,)):
+            raise CannotRun(f"{path}:{number}: unparsed line '{line[:100]}'")
+        try:
+            if kind == "session":
+                session["mode"], session["corner"] = words[1], words[2]
+                session["exceptions"] = int(words[4])
+            elif kind == "input":
+                session["inputs"][words[1]] = words[2]
+            elif kind == "slack":
+                session["slack"][words[1]] = (float(words[2]), float(words[3]))
+            elif kind == "unclocked":
+                session["unclocked"] = (int(words[1]), words[2] if len(words) == 3 else "")
+            elif kind == "latency":
+                session["latency"].setdefault(words[1], {})[words[2]] = (float(words[3]), float(words[4]))
+            elif kind == "gate":
+                session["gate"][words[1]] = (float(words[3]), float(words[4]))
+            elif kind == "enable":
+                session["enable"][words[1]] = (float(words[2]), float(words[3]))
+        except ValueError:
+            raise CannotRun(f"{path}:{number}: unparsed line '{line[:100]}'")
+    if (session.get("mode"), session.get("corner")) != (mode, corner):
+        raise CannotRun(f"{path} holds session {session.get('mode')} {session.get('corner')}, not {mode} {corner}")
+    for key in ("setup", "hold"):
+        if key not in session["slack"]:
+            raise CannotRun(f"{path} has no {key} slack")
+    if "unclocked" not in session:
+        raise CannotRun(f"{path} has no count of unclocked flops")
+    return session
+
+
+def sessions(arguments, modes):
+    found = []
+    for stem in arguments.sessions:
+        mode, corner = Path(stem).name.split("_")
+        if mode in modes:
+            found.append(read_session(stem, mode, corner))
+    if not found:
+        raise CannotRun(f"no session of mode {', '.join(modes)} was given")
+    return found
+
+
+def inputs_lines(report, session):
+    report.add("Inputs of the flat sessions:")
+    for name, path in sorted(session["inputs"].items()):
+        report.add(f"  {name:14} {path}")
+    report.add("")
+
+
+def boundary_paths(stem, check):
+    path = Path(f"{stem}_boundary_{check}.json")
+    if not path.is_file():
+        raise CannotRun(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    notes = []
+    while lines and not lines[0].startswith("{"):
+        if not re.match(r"^Warning \d+: ", lines[0]):
+            raise CannotRun(f"{path}: unparsed line '{lines[0][:100]}'")
+        notes.append(lines.pop(0))
+    try:
+        checks = json.loads("\n".join(lines))["checks"]
+        paths = [(float(item["slack"]) * 1e12, item["startpoint"], item["endpoint"],
+                  item.get("source_clock", "-"), item.get("target_clock", "-")) for item in checks]
+    except (ValueError, KeyError, TypeError) as error:
+        raise CannotRun(f"{path} is not a path report ({error})")
+    return sorted(paths), notes
+
+
+def flat_timing(arguments, report):
+    found = sessions(arguments, ("func", "shift"))
+    inputs_lines(report, found[0])
+    rows = []
+    for session in found:
+        setup, hold = session["slack"]["setup"], session["slack"]["hold"]
+        count, first = session["unclocked"]
+        name = f"{session['mode']} {session['corner']}"
+        rows.append([session["mode"], session["corner"], ps(setup[0]), ps(setup[1]), ps(hold[0]), ps(hold[1]),
+                     count, session["exceptions"]])
+        for check, (worst, _) in (("setup", setup), ("hold", hold)):
+            report.judge(worst >= arguments.min_slack,
+                         f"{check} {ps(worst)} ps at {name} (at least {num(arguments.min_slack)})")
+        report.judge(count == 0, f"{count} flops unclocked at {name}, first {first}")
+    report.add("Slack in ps over the whole design, with the slices' exceptions applied to every copy:")
+    report.table(["mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS", "unclocked flops",
+                  "slice exceptions"], rows)
+
+    stems = {Path(stem).name: stem for stem in arguments.sessions}
+    for session in found:
+        stem = stems[f"{session['mode']}_{session['corner']}"]
+        for check in ("setup", "hold"):
+            paths, notes = boundary_paths(stem, check)
+            report.add(f"Worst {check} paths across a slice boundary, {session['mode']} {session['corner']}:")
+            report.table(["slack ps", "from", "to", "clocks"],
+                         [[ps(slack), start, end, f"{source} to {target}"] for slack, start, end, source, target
+                          in paths[:arguments.paths]])
+            for note in sorted(set(notes)):
+                report.add(f"  tool: {note}")
+            if notes:
+                report.add("")
+
+
+# CLOCK LATENCY
+def level_of(pin):
+    match = re.match(r"^(u_slice\d+)/", pin)
+    return match.group(1) if match else "top"
+
+
+def latencies(session, clock):
+    pins = session["latency"].get(clock, {})
+    if not pins:
+        raise CannotRun(f"{session['path']} lists no flop on {clock}")
+    for pin, (late, early) in pins.items():
+        if not (math.isfinite(late) and math.isfinite(early)):
+            raise CannotRun(f"{pin} sees no edge of {clock} in {session['path']}")
+    return pins
+
+
+def clock_insertion(arguments, report):
+    found = sessions(arguments, ("func",))
+    inputs_lines(report, found[0])
+    report.add("Latency of clk_dsp in ps at every flop's clock pin from the clk_dsp port (late edge, with OCV):")
+    rows = []
+    for session in found:
+        pins = latencies(session, "clk_dsp")
+        levels = {}
+        for pin, (late, _) in pins.items():
+            levels.setdefault(level_of(pin), []).append(late)
+        missing = [name for name in ["top"] + [f"u_slice{index}" for index in range(8)] if name not in levels]
+        if missing:
+            raise CannotRun(f"no clk_dsp flop in {', '.join(missing)} at {session['corner']}")
+        for name in sorted(levels, key=lambda name: (name != "top", name)):
+            values = levels[name]
+            rows.append([session["corner"], name, len(values), ps(min(values)), ps(sum(values) / len(values)),
+                         ps(max(values))])
+        latest = max(pins, key=lambda pin: pins[pin][0])
+        earliest = min(pins, key=lambda pin: pins[pin][0])
+        insertion = pins[latest][0]
+        skew = insertion - pins[earliest][0]
+        rows.append([session["corner"], "all", len(pins), ps(pins[earliest][0]), "", ps(insertion)])
+        report.add(f"  {session['corner']}: insertion {ps(insertion)} ps at {latest}")
+        report.add(f"  {session['corner']}: skew {ps(skew)} ps, earliest {ps(pins[earliest][0])} ps at {earliest}")
+        report.judge(insertion <= arguments.insertion, f"insertion {ps(insertion)} ps at {session['corner']} "
+                     f"(at most {num(arguments.insertion)})")
+        report.judge(skew <= arguments.skew,
+                     f"skew {ps(skew)} ps at {session['corner']} (at most {num(arguments.skew)})")
+    report.add("")
+    report.table(["corner", "level", "flops", "min", "mean", "max"], rows)
+
+
+def regional_gates(arguments, report):
+    found = sessions(arguments, ("func",))
+    inputs_lines(report, found[0])
+    report.add("Arrival of the rising edge in ps at each regional gate's output (GCLK) from the clk_dsp port:")
+    gates = sorted(found[0]["gate"])
+    rows = {gate: [gate] for gate in gates}
+    for session in found:
+        if len(session["gate"]) != 10 or sorted(session["gate"]) != gates:
+            raise CannotRun(f"{session['path']} has {len(session['gate'])} regional gates, "
+                            "not the ten of every session")
+        late = {gate: session["gate"][gate][0] for gate in gates}
+        if not all(math.isfinite(value) for value in late.values()):
+            raise CannotRun(f"a regional gate sees no clock edge in {session['path']}")
+        for gate in gates:
+            rows[gate] += [ps(session["gate"][gate][0]), ps(session["gate"][gate][1])]
+        spread = max(late.values()) - min(late.values())
+        rows["spread"] = rows.get("spread", ["spread (late)"]) + [ps(spread), ""]
+        latest = max(late, key=late.get)
+        report.judge(late[latest] <= arguments.latency,
+                     f"{latest} at {ps(late[latest])} ps at {session['corner']} (at most {num(arguments.latency)})")
+        report.judge(spread <= arguments.spread, f"spread {ps(spread)} ps at {session['corner']} "
+                     f"(at most {num(arguments.spread)})")
+    header = ["gate"] + [f"{session['corner']} {edge}" for session in found for edge in ("late", "early")]
+    report.table(header, [rows[gate] for gate in gates] + [rows["spread"]])
+
+
+def gate_enables(arguments, report):
+    found = sessions(arguments, ("func",))
+    inputs_lines(report, found[0])
+    names = sorted(found[0]["enable"], key=lambda name: (level_of(name) != "top", name))
+    levels = {level_of(name) for name in names}
+    if "top" not in levels or len(levels) != 9:
+        raise CannotRun(f"clock gates found in {len(levels)} of the nine levels' instances")
+    for session in found:
+        if sorted(session["enable"]) != sorted(names):
+            raise CannotRun(f"{session['path']} lists other clock gates than {found[0]['path']}")
+    rows = []
+    for name in names:
+        row = [name]
+        for session in found:
+            for check, slack in zip(("setup", "hold"), session["enable"][name]):
+                row.append(ps(slack))
+                where = f"{name}/ENA {check} at {session['corner']}"
+                report.judge(math.isfinite(slack), f"{where} is untimed")
+                report.judge(not math.isfinite(slack) or slack >= arguments.min_slack,
+                             f"{where} {ps(slack)} ps (at least {num(arguments.min_slack)})")
+        rows.append(row)
+    report.add(f"Slack in ps at the enable (ENA) of each of the {len(names)} clock gates, top and every slice copy:")
+    header = ["clock gate"] + [f"{session['corner']} {check}" for session in found for check in ("setup", "hold")]
+    report.table(header, rows)
+
+
+def adc_skew(arguments, report):
+    found = sessions(arguments, ("func",))
+    inputs_lines(report, found[0])
+    rows = []
+    for session in found:
+        for group in range(8):
+            clock = f"clk_adc{group}"
+            pins = latencies(session, clock)
+            if not any(level_of(pin) == f"u_slice{group}" for pin in pins):
+                raise CannotRun(f"no {clock} flop in u_slice{group} at {session['corner']}")
+            late = [value for value, _ in pins.values()]
+            skew = max(late) - min(late)
+            rows.append([session["corner"], clock, len(pins), ps(min(late)), ps(max(late)), ps(skew)])
+            report.judge(skew <= arguments.skew, f"{clock} skew {ps(skew)} ps at {session['corner']} "
+                         f"(at most {num(arguments.skew)})")
+    report.add("Latency in ps of each converter clock at its flops' clock pins from its port (late edge):")
+    report.table(["corner", "clock", "flops", "min", "max", "skew"], rows)
+
+
+# FLOORPLAN CHECK OUTPUT
+ITEM = re.compile(r"^(PASS|FAIL) (?P<name>[^:]+): (?P<figure>.*?)(?: \(limit (?P<limit>.*)\))?$")
+
+
+def floorplan_items(path, names):
+    path = Path(path)
+    if not path.is_file():
+        raise CannotRun(f"{path} is missing")
+    text = path.read_text()
+    database = re.search(r"^check (slice|top) on (\S+) \(stage (\S+)\)$", text, re.MULTILINE)
+    if not database:
+        raise CannotRun(f"{path} names no database")
+    items = {}
+    for line in text.splitlines():
+        match = ITEM.match(line)
+        if match and match.group("name") in names:
+            if match.group("figure").startswith("cannot run"):
+                raise CannotRun(f"{path}: {line}")
+            items[match.group("name")] = match.group("figure")
+    missing = [name for name in names if name not in items]
+    if missing:
+        raise CannotRun(f"{path} has no item {', '.join(missing)}")
+    return database.group(2), database.group(3), items
+
+
+def slvt_share(arguments, report):
+    counts = {}
+    for level, path in (("slice", arguments.slice_log), ("top", arguments.top_log)):
+        database, stage, items = floorplan_items(path, ["SLVT share"])
+        match = re.match(r"^[0-9.]+% \((\d+) of (\d+) cells\)$", items["SLVT share"])
+        if not match:
+            raise CannotRun(f"{path}: unparsed SLVT figure '{items['SLVT share']}'")
+        counts[level] = (int(match.group(1)), int(match.group(2)), database, stage)
+    slvt = counts["top"][0] + 8 * counts["slice"][0]
+    cells = counts["top"][1] + 8 * counts["slice"][1]
+    rows = []
+    for name, (count, total) in (("srx_slice", counts["slice"][:2]), ("srx_top alone", counts["top"][:2]),
+                                 ("die (top and eight slices)", (slvt, cells))):
+        share = 100.0 * count / total
+        rows.append([name, count, total, f"{share:.1f}%"])
+        report.judge(share <= arguments.limit, f"{name} {share:.1f}% SLVT (at most {num(arguments.limit)}%)")
+    report.add("SLVT cells among logic cells (taps, fill and macros aside), counted by the floorplan check on:")
+    for level in ("slice", "top"):
+        report.add(f"  {level:6} {counts[level][2]} (stage {counts[level][3]})")
+    report.add("")
+    report.table(["level", "SLVT cells", "cells", "share"], rows)
+
+
+def utilization(arguments, report):
+    database, stage, items = floorplan_items(arguments.slice_log, ["utilization"])
+    match = re.match(r"^([0-9.]+)%$", items["utilization"])
+    if not match:
+        raise CannotRun(f"{arguments.slice_log}: unparsed utilization '{items['utilization']}'")
+    percent = float(match.group(1))
+    report.add(f"Slice utilization (standard cells with taps over the core) from {database} (stage {stage}):")
+    report.add(f"  {percent:.2f}% (at most {num(arguments.utilization)}%)", "")
+    report.judge(stage == "final", f"the slice database is from stage {stage}, not final")
+    report.judge(percent <= arguments.utilization,
+                 f"utilization {percent:.2f}% (at most {num(arguments.utilization)}%)")
+
+    top_database, top_stage, items = floorplan_items(arguments.top_log, ["channels south", "channels north"])
+    report.add(f"Channels between neighbouring slices in the top, from {top_database} (stage {top_stage}):")
+    for row in ("south", "north"):
+        figure = items[f"channels {row}"]
+        widths = re.match(r"^([-0-9., ]+) um$", figure)
+        if not widths:
+            raise CannotRun(f"{arguments.top_log}: unparsed channel widths '{figure}'")
+        values = [float(value) for value in widths.group(1).split(",")]
+        if len(values) != 3:
+            raise CannotRun(f"{arguments.top_log}: {len(values)} channels in the {row} row, not 3")
+        listed = ", ".join(f"{value:.3f}" for value in values)
+        report.add(f"  {row} row: {listed} um (at most {num(arguments.channel)})")
+        report.judge(all(0 < value <= arguments.channel for value in values),
+                     f"{row} channels {figure} (at most {num(arguments.channel)} um)")
+    report.add("")
+
+
+# IR DROP
+def ir_level(folder, net):
+    folder = Path(folder)
+    path = folder / "report.json"
+    if not path.is_file():
+        raise CannotRun(f"{path} is missing")
+    try:
+        check = json.loads(path.read_text())["checks"]["ir"]
+        items = {item["name"]: item for item in check["items"]}
+    except (ValueError, KeyError, TypeError) as error:
+        raise CannotRun(f"{path} has no ir check ({error})")
+    item = items.get(f"drop/{net}")
+    if check["status"] not in ("pass", "fail") or item is None:
+        raise CannotRun(f"{path}: ir is '{check['status']}' with no drop/{net} item")
+    match = re.match(r"^([0-9.]+) % \(at most ([0-9.]+)\)", item["text"])
+    if not match:
+        raise CannotRun(f"{path}: unparsed drop/{net} '{item['text'][:100]}'")
+    return float(match.group(1)), float(match.group(2))
+
+
+def supply_volts(folder):
+    path = Path(folder) / "ir" / "VDD.log"
+    if not path.is_file():
+        raise CannotRun(f"{path} is missing")
+    match = re.search(r"^Supply voltage\s*:\s*(\S+) V$", path.read_text(), re.MULTILINE)
+    if not match:
+        raise CannotRun(f"{path} gives no supply voltage")
+    return float(match.group(1))
+
+
+def drop_at_slices(folder, net, volts):
+    path = Path(folder) / "ir" / f"{net}.voltage.csv"
+    if not path.is_file():
+        raise CannotRun(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split(",") != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+        raise CannotRun(f"{path} has an unknown header")
+    worst = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split(",")
+        if len(fields) != 6:
+            raise CannotRun(f"{path}:{number}: unparsed line '{line[:100]}'")
+        if re.match(r"^u_slice\d+$", fields[0]):
+            try:
+                voltage = float(fields[5])
+            except ValueError:
+                raise CannotRun(f"{path}:{number}: unparsed voltage '{fields[5]}'")
+            drop = 100.0 * ((volts - voltage) if net == "VDD" else voltage) / volts
+            worst[fields[0]] = max(drop, worst.get(fields[0], drop))
+    return worst
+
+
+def ir_drop(arguments, report):
+    report.add(f"Static IR drop in % of the supply, from the sign-off reports in {arguments.slice} (slice) and "
+               f"{arguments.top} (top):")
+    levels = {net: (ir_level(arguments.slice, net)[0], ir_level(arguments.top, net)[0]) for net in ("VDD", "VSS")}
+    volts = supply_volts(arguments.top)
+    rows = []
+    for net, (slice_drop, top_drop) in levels.items():
+        at_slices = drop_at_slices(arguments.top, net, volts)
+        if at_slices:
+            slice_name = max(at_slices, key=at_slices.get)
+            top_part = at_slices[slice_name]
+            basis = f"top at {slice_name}'s pins"
+        else:
+            top_part = top_drop
+            basis = "top's worst (its voltage file has no slice pin)"
+        total = slice_drop + top_part
+        rows.append([net, f"{slice_drop:.3f}", f"{top_drop:.3f}", f"{top_part:.3f}", basis, f"{total:.3f}"])
+        report.judge(total <= arguments.limit, f"{net} {total:.3f}% in all (at most {num(arguments.limit)}%)")
+    report.table(["rail", "slice worst", "top worst", "top part", "top part from", "sum"], rows)
+    report.add("The sum adds the slice's own worst drop to the top's drop where it feeds a slice, so it holds for "
+               "every copy.", "")
+
+
+# CLOCK SLEW LIMIT
+def clock_slew(arguments, report):
+    limits = []
+    for name in arguments.sdc:
+        path = Path(name)
+        if not path.is_file():
+            raise CannotRun(f"{path} is missing")
+        text = re.sub(r"\\\n", " ", path.read_text())
+        for number, line in enumerate(text.splitlines(), 1):
+            code = line.split("#", 1)[0]
+            if re.search(r"\bset_max_transition\b", code) and "-clock_path" in code:
+                limits.append(f"{path}:{number}")
+    report.add("Constraints searched for a clock-path slew limit (set_max_transition -clock_path):")
+    report.add(*[f"  {name}" for name in arguments.sdc], "")
+    if limits:
+        raise CannotRun(f"{limits[0]} sets a clock-path slew limit, and this check does not measure clock-path slew")
+    report.add("Skipped: no constraint limits the slew on clock paths.",
+               "Sign-off judges the slew at every clock pin against its own limit.", "")
+
+
+CHECKS = {
+    "flat-timing": ("Flat timing of srx_top with its eight slices", flat_timing),
+    "clock-insertion": ("clk_dsp insertion and skew across both levels", clock_insertion),
+    "regional-gates": ("Latency and spread at the ten regional clock gates", regional_gates),
+    "gate-enables": ("Slack at every clock-gate enable", gate_enables),
+    "adc-skew": ("clk_adc skew in each slice", adc_skew),
+    "slvt-share": ("SLVT share of cells", slvt_share),
+    "utilization": ("Slice utilization and channel widths", utilization),
+    "ir-drop": ("Static IR drop of both levels together", ir_drop),
+    "clock-slew": ("Clock-path slew limit", clock_slew),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("check", choices=CHECKS)
+    parser.add_argument("report")
+    parser.add_argument("--sessions", nargs="*", default=[])
+    parser.add_argument("--paths", type=int, default=5)
+    parser.add_argument("--min-slack", type=float)
+    parser.add_argument("--insertion", type=float)
+    parser.add_argument("--skew", type=float)
+    parser.add_argument("--latency", type=float)
+    parser.add_argument("--spread", type=float)
+    parser.add_argument("--limit", type=float)
+    parser.add_argument("--utilization", type=float)
+    parser.add_argument("--channel", type=float)
+    parser.add_argument("--slice-log")
+    parser.add_argument("--top-log")
+    parser.add_argument("--slice")
+    parser.add_argument("--top")
+    parser.add_argument("--sdc", nargs="*", default=[])
+    arguments = parser.parse_args()
+    title, function = CHECKS[arguments.check]
+    report = Report(arguments.report, title)
+    try:
+        function(arguments, report)
+    except CannotRun as error:
+        return report.finish(str(error))
+    except Exception as error:
+        return report.finish(f"{type(error).__name__}: {error}")
+    return report.finish()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
