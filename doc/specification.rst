@@ -826,3 +826,104 @@ synthesized gates, whose insertion delays differ by up to the tree's skew,
 while the path from QN to the next SI is short. Shift-mode hold must
 therefore be checked and repaired on the top's clock tree, as it is in the
 slice.
+
+Own sign-off checks
+-------------------
+
+Sign-off times each level alone and reads a slice at the top as its Liberty
+view, so it sees neither a path through a slice from the top nor the clock
+tree of both levels together. Our own checks cover that and every other
+target that sign-off does not measure. ``make -f flow/checks.mk checks``
+runs them all on the final netlists, SPEF and databases of both levels and on
+the sign-off reports. Each check writes a short report whose last line is
+``PASS`` or ``FAIL:`` with the reason, and the target prints one line per
+check and fails if any check failed. A check whose input is missing or cannot
+be read fails. ``make -f flow/checks.mk checks-selftest`` runs each check on
+a bad input, a tightened limit or a damaged copy of its data, and passes only
+if each check fails for that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - measured
+     - limit
+   * - flat timing
+     - worst setup and hold slack, func and shift, SS and FF
+     - 0 ps or more
+   * - ``clk_dsp`` insertion
+     - latest arrival at a ``clk_dsp`` flop of either level, SS and FF
+     - 595 ps
+   * - ``clk_dsp`` skew
+     - latest less earliest arrival over the same flops
+     - 100 ps
+   * - regional gates
+     - arrival at the output of each of the ten gates, SS and FF
+     - 260 ps
+   * - regional gate spread
+     - latest less earliest of the ten
+     - 25 ps
+   * - clock-gate enables
+     - setup and hold slack at the enable of every clock gate of both
+       levels, func, SS and FF
+     - 0 ps or more
+   * - ``clk_adc`` skew
+     - latest less earliest arrival over the flops of each converter clock
+     - 80 ps
+   * - SLVT share
+     - SLVT cells among the logic cells of each level and of the die
+     - 25%
+   * - slice utilization
+     - cell area with taps over the core area of the final slice
+     - 58%
+   * - channels
+     - gap between neighbouring slices in each row of the top
+     - 12 um
+   * - static IR drop
+     - the slice's drop and the top's drop under the slices, per rail
+     - 3%
+
+Flat timing reads both netlists, links the top and reads the top's SPEF once
+and the slice's SPEF once for each of ``u_slice0`` to ``u_slice7``. Each mode
+and corner is a session of OpenSTA on its own. The top's SDC of the mode is
+read as it stands. The slice's exceptions are applied to every copy, with the
+copy's instance in front of each cell and pin, and with the converter clock of
+its group (``clk_adc0`` to ``clk_adc7``) in place of ``clk_adc``. In shift
+mode both slice clocks are ``scan_clk``. The slice's clocks, port delays,
+drivers, loads and derates are not applied, because the top's SDC sets them
+for the flat design, and any other command in the slice's SDC stops the
+session. The report lists the worst paths that cross a slice's boundary.
+
+OpenSTA passes no rising edge through an ASAP7 clock gate whose test enable
+is held at 1, because the condition on the gate's falling arc disables its
+default arc. In shift mode that would leave every gated flop untimed. The
+sessions therefore read a copy of the sequential libraries without that
+condition, and a flop whose clock pin sees no edge fails the check.
+
+We fix the following rules for the clock checks.
+
+* The latency of a flop is the arrival of the rising edge at its clock pin,
+  counted from the clock's port with the late OCV derate. Skew is the latest
+  less the earliest latency at one corner. Clock gates and SRAM clock pins
+  are not flops and are not counted.
+* The enables are judged in func mode only, because in shift mode the test
+  enable holds every gate open.
+* No constraint sets a slew limit on clock paths
+  (``set_max_transition -clock_path``), so the clock-slew check is skipped
+  and says so, and sign-off's own limit on clock pins applies. The check
+  fails once such a limit is set, until it measures clock-path slew.
+
+The slice's utilization and the channel widths are the figures of the
+floorplan check on the final databases. The SLVT share counts logic cells,
+so fill, taps and macros are left out, and the die counts the top's cells
+with eight times the slice's. We read the slice's 58% as a ceiling, since the
+slice is sized for it.
+
+The IR drop of a rail is the sum of the slice's worst drop, from its own
+sign-off report with the supply at its M6 pins, and the worst drop that the
+top's sign-off report shows at a slice's supply pins. Where the top's report
+has no slice pin, the top's worst drop stands in, which is never smaller.
+Sign-off judges each level's own share.
+
+The four-state reset simulation is the last of the checks and runs
+unchanged.
