@@ -135,6 +135,15 @@ is the placed cell area with taps, without macros.
      - 0
      - 0
      - 3,994.8
+   * - `slice_final <slice_final.rst>`_, frozen RTL, 85.992 um
+     - slice, 2
+     - sign-off (SIGNOFF PASS)
+     - +9.5
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 3,963.5
    * - `top_global_route <top_global_route.rst>`_, E6 and accumulators fenced
      - top, 2
      - trial global route

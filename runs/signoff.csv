@@ -2,16 +2,16 @@ name,figure,value
 srx_slice,bench_fec_symbols_per_cycle,16
 srx_slice,bench_steady_end_ns,4795.5
 srx_slice,bench_steady_start_ns,2750.4
-srx_slice,cell_area_um2,3994.8
-srx_slice,core_area_um2,6569.75
-srx_slice,die_area_um2,6939.56
+srx_slice,cell_area_um2,3963.51
+srx_slice,core_area_um2,7014.73
+srx_slice,die_area_um2,7394.62
 srx_slice,excepted_endpoints,108
 srx_slice,exceptions,16
-srx_slice,hold_slack_ns,0.012743
+srx_slice,hold_slack_ns,0.012888
 srx_slice,max_delays_ns,0.888
 srx_slice,period_ns,0.888
-srx_slice,power_mw,9.9436
-srx_slice,setup_slack_ns,0.00767
-srx_slice,synth_cells,28443
+srx_slice,power_mw,9.86776
+srx_slice,setup_slack_ns,0.009535
+srx_slice,synth_cells,28082
 srx_slice,timed_endpoints,10938
-srx_slice,wire_length_um,133619
+srx_slice,wire_length_um,133357
