@@ -62,8 +62,11 @@ First review
        tracks on M4 and M6 in 32 um.
      - Spine about 40 um, column 0's pair sum added into column 1's and
        column 3's into column 2's before the centre, 16-bit preset and
-       snapshot paths.
-     - trial global route of the top (run record)
+       snapshot paths. Synthesis merged the reduction into one carry-save
+       tree, which put about 1,700 nets across the cut, so the spine grew
+       to 68 um.
+     - trial global route of the top (run record): 8,769 overflow at
+       40 um, none at 68 um
    * - R6
      - serious
      - Regional gates at the far slices' clock pins are about 355 um of
@@ -84,7 +87,8 @@ First review
        after scan, the tree and repair.
      - Slice side from the area after scan and repair, outline fixed at RTL
        freeze.
-     - slice placement run record
+     - the slice at 85.992 um routes at 57.0% (run record of the frozen
+       RTL), and the utilization check of the sign-off scripts
    * - R9
      - moderate
      - Rows 2 and 3 with a zero reference adapt to zero taps.

@@ -189,3 +189,12 @@ is the placed cell area with taps, without macros.
      - 8,769
      - not run
      - 5,774.4
+   * - `top_global_route <top_global_route.rst>`_, 68 um spine
+     - top, 2
+     - trial global route
+     - -37.5 (global route parasitics), +1.4 at placement
+     - -3,033
+     - not read
+     - 0
+     - not run
+     - 5,822.7

@@ -221,3 +221,43 @@ so the fences were placed. Global placement with the fences then diverged
 without ``alumacc``. The next round needs that synthesis together with
 fences that the placer can meet (wider bands or a lower target density in
 them), judged at global placement before the route.
+
+Wider spine
+-----------
+
+With the netlist still merging the reduction, the spine was grown to the
+68 um that the cut needs (``TOP_SPINE`` = 68, commit 2cdedb2), on the
+routed slice's views at 85.992 um. The die is now 423.984 x 249.984 um.
+``make THREADS=4 top-global-route`` then routed globally without overflow,
+in the same trial settings as above. Setup was +1.4 ps at placement and
+-37.5 ps after global route (TNS -3.0 ns), against -177 ps and -17.7 ns at
+40 um.
+
+.. image:: top_spine.png
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1243013        314816           25.33%             0 /  0 /  0
+   M3             1570282        217941           13.88%             0 /  0 /  0
+   M4             1201583        261189           21.74%             0 /  0 /  0
+   M5             1168598        111937            9.58%             0 /  0 /  0
+   M6              759967         99201           13.05%             0 /  0 /  0
+   M7              765444          1077            0.14%             0 /  0 /  0
+
+.. code-block:: text
+
+   cut                        col0   ch01   col1   west   ch12   col2   ch23   col3
+   x (um)                     73.0  122.0  171.0  210.0  219.9  268.9  317.9  366.9
+   tap broadcast               192    194    216    201    200    193    191    192
+   gradient to E6              217    390    483    570    547    468    396    205
+   reduction E6 to E7            8     58    266    388    421    322     64     22
+   total                       764   1019   1398   1636   1681   1180    821    521
+
+The cut west of the centre carries 1,636 nets against about 1,750 bus
+tracks in 68 um. A run at 68 um on the earlier placed slice views (83.304 um)
+gave the same result: no overflow and -51.4 ps after global route.
+
+The outline is now 1.70 to 1, against the plan's "about 2 to 1", because
+only the spine grew. We keep it, since a wider die would add only empty
+area, and list it as a miss of the floorplan check.
