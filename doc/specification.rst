@@ -809,10 +809,11 @@ the top's own flops.
 The stitching step finds each top flop's clock by following it back
 through buffers, clock gates and the test muxes to the ports. Every flop
 must reach ``scan_clk`` and exactly one of ``clk_dsp`` and ``clk_fab``, and
-the step stops on any other source. The order follows the placement. A chain
-leaves its ``scan_in`` port along the half of the die that holds the port,
-in serpentine columns 2.16 um wide, and comes back along the other half to
-``scan_out``. As in the slice, no chain ends on a synchronizer's first stage,
+the step stops on any other source. The order follows the placement. Each
+chain is cut at the median height of its own flops, so that both halves
+reach about as far east. It leaves ``scan_in`` along the half on the port's
+side, in serpentine columns 2.16 um wide, and comes back along the other half
+to ``scan_out``. As in the slice, no chain ends on a synchronizer's first stage,
 and a chain of odd length has an inverter as its port driver. So every
 ``scan_out[n]`` shows the bit that was on ``scan_in[n]`` exactly L rising
 ``scan_clk`` edges earlier, where L is the length of chain n (the slice's

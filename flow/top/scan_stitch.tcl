@@ -81,11 +81,9 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN ORDER
-# Each chain leaves its scan_in port along the half of the die that holds the port, in serpentine columns,
-# and comes back to scan_out along the other half. The outbound half starts next to the middle line and the
-# return half ends there, so both ends are near the spine.
-set die [$block getDieArea]
-set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+# Each chain is cut at the median height of its own flops, so that both halves reach about as far from the
+# ports. It leaves scan_in along the half on the port's side, in serpentine columns, and comes back to
+# scan_out along the other half. The outbound half starts next to the cut and the return half ends there.
 set band [expr {round(2.16 * $dbu)}]
 proc centre {inst} {
   set box [$inst getBBox]
@@ -93,11 +91,11 @@ proc centre {inst} {
 }
 
 proc serpentine {insts port_x outbound} {
-  global band middle
+  global band cut
   set keyed {}
   foreach inst $insts {
     lassign [centre $inst] x y
-    lappend keyed [list [expr {abs($x - $port_x) / $band}] [expr {abs($y - $middle)}] $inst]
+    lappend keyed [list [expr {abs($x - $port_x) / $band}] [expr {abs($y - $cut)}] $inst]
   }
   set columns [lsort -integer -unique [lmap entry $keyed {lindex $entry 0}]]
   if {!$outbound} {
@@ -126,23 +124,25 @@ set order_file [open $out/scan_chains_top.txt w]
 foreach chain {16 17} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {[llength [dict get $members $chain]] == 0} {
+    error "chain $chain has no scan flops"
+  }
+  set heights [lsort -integer [lmap inst [dict get $members $chain] {lindex [centre $inst] 1}]]
+  set cut [lindex $heights [expr {[llength $heights] / 2}]]
   set in_box [$scan_in getBBox]
   set out_box [$scan_out getBBox]
-  set in_north [expr {[$in_box yMin] + [$in_box yMax] >= 2 * $middle}]
+  set in_north [expr {[$in_box yMin] + [$in_box yMax] >= 2 * $cut}]
   set leaving {}
   set returning {}
   foreach inst [dict get $members $chain] {
     lassign [centre $inst] x y
-    if {($y >= $middle) == $in_north} {
+    if {($y >= $cut) == $in_north} {
       lappend leaving $inst
     } else {
       lappend returning $inst
     }
   }
   set order [concat [serpentine $leaving [$in_box xMin] 1] [serpentine $returning [$out_box xMin] 0]]
-  if {[llength $order] == 0} {
-    error "chain $chain has no scan flops"
-  }
   set last [expr {[llength $order] - 1}]
   while {$last > 0 && [first_stage [lindex $order $last]]} {
     incr last -1
@@ -183,7 +183,7 @@ foreach chain {16 17} {
     }
   }
   if {$port_driver eq "" || ![string match BUF* [[$port_driver getMaster] getName]]} {
-    error "scan_out\[$chain\] has no port buffer"
+    error "scan_out\[$chain\] is not driven by a port buffer, so the database may be stitched already"
   }
   set port_input [$port_driver findITerm A]
   set tie_net [$port_input getNet]
