@@ -1,4 +1,4 @@
-// Scan shift test of the stitched srx_top netlist with its eight slices: a pseudo-random stream through all 18 chains.
+// Scan shift test of the stitched srx_top netlist with its eight slices: a pseudo-random pattern through all 18 chains.
 `timescale 1ns/10ps
 module srx_top_scan_tb;
 
