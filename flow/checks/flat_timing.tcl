@@ -176,8 +176,20 @@ foreach name {TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF} {
 puts $data [format "slack setup %.2f %.2f" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $data [format "slack hold %.2f %.2f" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
-# Paths that cross a slice boundary, the worst ten of each check with distinct endpoints
-set boundary [get_pins [lmap slice $slices {string cat $slice /*}]]
+# Paths that cross a slice boundary, the worst ten of each check with distinct endpoints. The slices' clock pins
+# are left out of the filter, because with them the search ran for more than 40 minutes in shift mode.
+set boundary {}
+foreach pin [get_pins [lmap slice $slices {string cat $slice /*}]] {
+  set clock 0
+  foreach leaf [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    if {[sta::is_clock $leaf]} {
+      set clock 1
+    }
+  }
+  if {!$clock} {
+    lappend boundary $pin
+  }
+}
 foreach {check delay} {setup max hold min} {
   sta::redirect_file_begin ${out}_boundary_$check.json
   report_checks -through $boundary -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -format json
