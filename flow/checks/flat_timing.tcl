@@ -239,9 +239,11 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   }
 }
 
+# A copy of a regional gate made by the tree builder keeps the gate's name inside its own, so it is listed too and
+# the check finds more than ten.
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
   set name [get_full_name $cell]
-  if {[string match u_clocks.u_gate_*.u_icg $name]} {
+  if {[string match *u_clocks.u_gate_*.u_icg $name]} {
     puts $data [latency_line gate $name [get_pins $name/GCLK]]
   }
   set enable [get_pins $name/ENA]
