@@ -1,0 +1,526 @@
+source [file dirname [info script]]/corners.tcl
+open_top_corners $::env(IN)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc find_inst {pattern} {
+  set found [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] $pattern]
+  if {[llength $found] != 1} {
+    error "expected one instance $pattern, found [llength $found]"
+  }
+  return [[ord::get_db_block] findInst [lindex $found 0]]
+}
+proc location {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A point at a given length along the path that runs first in x, then in y
+proc along_path {from to length} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set run [expr {abs($x1 - $x0)}]
+  if {$length <= $run} {
+    return [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $length}] $y0]
+  }
+  return [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * min($length - $run, abs($y1 - $y0))}]]
+}
+
+# Buffers in series in front of load pins, spread evenly from one point to the other, the last one at the
+# loads. Returns the input pin of the first.
+proc insert_chain {loads count cell from to name} {
+  set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  for {set stage $count} {$stage >= 1} {incr stage -1} {
+    set point [along_path $from $to [expr {$length * $stage / double($count)}]]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location $point -buffer_name ${name}_$stage -net_name ${name}_$stage
+    set net [get_nets -of_objects [lindex $loads 0]]
+    set loads [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]] \
+      -filter "direction == input"]
+  }
+  return $loads
+}
+
+# Mean of the midpoint latencies (ps) of some pins at one corner
+proc mean_latency {pins corner} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set sides [dict get [pin_arrivals $pin] $corner]
+    set total [expr {$total + ([dict get $sides min] + [dict get $sides max]) / 2.0}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# PORT BUFFERS
+# An input that meets logic, an SRAM or a slice pin gets a buffer at its pin, and so does an output driven
+# by logic. The sample inputs' buffers stand in the die-edge band beside their slice's clk_adc mux.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || [string match clk_* $name] || $name in {scan_clk scan_en test_mode}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] == ([$bterm getIoType] eq "OUTPUT") && ![regexp {^(SDFH|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend others $iterm
+    }
+  }
+  if {[llength $others] == 0} {
+    continue
+  }
+  set label [regsub -all {[][]} $name _]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$label]
+  set buffered [odb::dbNet_create $block ${label}_buffered]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  } else {
+    set driver [lindex $others 0]
+    $driver disconnect
+    $driver connect $buffered
+    [$buffer findITerm A] connect $buffered
+    [$buffer findITerm Y] connect $net
+  }
+  set pin [$bterm getBBox]
+  $buffer setLocation [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [$port_buffer getWidth]))}] \
+    [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [$port_buffer getHeight]))}]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
+# SCAN CLOCK
+# In shift mode scan_clk reaches every test mux through one gate near the west port, whose net spans the die.
+# A line of buffers runs along the spine past the columns, and each column's buffer drives a buffer beside
+# each of its two clk_adc muxes across the slices.
+set scan_gate [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+set scan_net [[$scan_gate findITerm Y] getNet]
+set spine_y [lindex [location [[find_inst trunk_4*] findITerm Y]] 1]
+set columns [dict create]
+foreach iterm [$scan_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [location $iterm] x y
+  if {$x > 30.0} {
+    dict lappend columns [expr {round($x)}] [pin_name $iterm]
+  }
+}
+set column_xs [lsort -integer [dict keys $columns]]
+set remaining [concat {*}[lmap x $column_xs {dict get $columns $x}]]
+foreach x $column_xs {
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [lmap pin $remaining {get_pins $pin}] \
+    -location [list $x $spine_y] -buffer_name scan_clock_spine -net_name scan_clock_spine
+  foreach pin [dict get $columns $x] {
+    set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $pin] -location [location $iterm] \
+      -buffer_name scan_clock_band -net_name scan_clock_band
+  }
+  set remaining [lrange $remaining [llength [dict get $columns $x]] end]
+}
+
+# FREE ROOT AT THE CENTRE
+# The ungated top flops take their clock from the centre node, like the gates, so that they share the trunk
+# with the slices and their tree spans half the die each way.
+set centre_net [[[find_inst trunk_4*] findITerm Y] getNet]
+set free_root [find_inst trunk_free*]
+[$free_root findITerm A] disconnect
+[$free_root findITerm A] connect $centre_net
+lassign [location [[find_inst u_clocks.u_gate_acc.u_icg] findITerm CLK]] gate_x gate_y
+place_inst -name [$free_root getName] -location [list [expr {$gate_x - 7.2}] $gate_y] -status PLACED
+
+# GATE ENABLES
+# The regional gates are clocked about 250 ps before the top's flops, so the registers and the logic that
+# make their enables move beside them, where the enable path is short. The placement buffers of that logic
+# are taken out, and the repair below buffers the moved cells afresh. The registers stay on the flops' tree.
+set enable_registers {}
+set enable_logic {}
+set enable_buffers {}
+foreach gate [lsort [lmap inst [$block getInsts] {$inst getName}]] {
+  if {![string match u_clocks.u_gate_*.u_icg $gate]} {
+    continue
+  }
+  foreach cell [get_fanin -to [get_pins $gate/ENA] -flat -only_cells] {
+    set name [get_full_name $cell]
+    set master [[[$block findInst $name] getMaster] getName]
+    if {[string match ICG* $master] || $name in [concat $enable_registers $enable_logic $enable_buffers]} {
+      continue
+    }
+    if {[string match SDFH* $master]} {
+      lappend enable_registers $name
+    } elseif {[string match BUF* $master]} {
+      lappend enable_buffers $name
+    } else {
+      lappend enable_logic $name
+    }
+  }
+}
+if {[llength $enable_buffers] > 0} {
+  remove_buffers {*}[lmap name $enable_buffers {get_cells $name}]
+}
+set column 0
+foreach name $enable_registers {
+  place_inst -name $name -location [list [expr {$gate_x + 2.4 * $column}] [expr {$gate_y - 2.16}]] -status PLACED
+  incr column
+}
+set column 0
+foreach name $enable_logic {
+  place_inst -name $name -location [list [expr {$gate_x + 1.2 * $column}] [expr {$gate_y - 3.24}]] -status PLACED
+  incr column
+}
+puts "gate enables beside the gates: [llength $enable_registers] registers, [llength $enable_logic] gates,\
+  [llength $enable_buffers] buffers removed"
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the flops. Their
+# clock pins are taken off now and hung on the built tree below.
+set sram_clock_pins {}
+dict for {group nets} [clock_roots] {
+  foreach sink [clock_sinks [lindex $nets 0]] {
+    set iterm [lindex $sink 0]
+    if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_128x64"} {
+      lappend sram_clock_pins [list $group $iterm]
+      $iterm disconnect
+    }
+  }
+}
+
+# GROUP ROOTS
+# Each group's tree starts at the centre of its sinks, and a line of buffers, one every 50 um, runs there
+# from the group's root. The training group's sinks sit in the west head, 200 um from its gate.
+proc centre_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [location $iterm] sink_x sink_y
+    set x [expr {$x + $sink_x / [llength $iterms]}]
+    set y [expr {$y + $sink_y / [llength $iterms]}]
+  }
+  return [list $x $y]
+}
+proc distance {from to} {
+  return [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+}
+proc input_loads {net} {
+  return [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+}
+
+# A buffer at a point that takes over some loads of a net, fed through a line from the net's driver
+proc feed {net iterms at name} {
+  global block root_buffer
+  set feed [odb::dbInst_create $block $root_buffer $name]
+  set feed_net [odb::dbNet_create $block clk_$name]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect $net
+  [$feed findITerm Y] connect $feed_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $feed_net
+  }
+  place_inst -name $name -location $at -status PLACED
+  set from [location [$net getFirstOutput]]
+  set repeaters [expr {int([distance $from $at] / 50.0)}]
+  if {$repeaters > 0} {
+    insert_chain [list [get_pins $name/A]] $repeaters BUFx12f_ASAP7_75t_SL $from $at ${name}_line
+  }
+  return $feed
+}
+
+# The synthesized gates of the ungated group take their clock from the trunk buffer nearest to them, or from
+# the free root at the centre. Most of them stand in the west head, and their groups would otherwise be the
+# latest of the tree, with a clock that has run to the centre and back and a subtree behind the gate.
+set trunk_taps {}
+foreach inst [$block getInsts] {
+  if {[regexp {^trunk_[1-3]} [$inst getName]] || [string match trunk_free* [$inst getName]]} {
+    lappend trunk_taps [[$inst findITerm Y] getNet]
+  }
+}
+proc nearest_tap {net at} {
+  if {[$net getName] ne [[[[find_inst trunk_free*] findITerm Y] getNet] getName]} {
+    return $net
+  }
+  set best $net
+  foreach tap $::trunk_taps {
+    if {abs([lindex [location [$tap getFirstOutput]] 0] - [lindex $at 0]) <
+        abs([lindex [location [$best getFirstOutput]] 0] - [lindex $at 0])} {
+      set best $tap
+    }
+  }
+  return $best
+}
+
+set root_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set feeds {}
+set tree_nets {}
+dict for {group nets} [clock_roots] {
+  if {[string match slice* $group]} {
+    continue
+  }
+  set net [distribution_net [lindex $nets 0]]
+  set at [centre_of [lmap sink [clock_sinks $net] {lindex $sink 0}]]
+  set from [location [$net getFirstOutput]]
+  set repeaters [expr {int([distance $from $at] / 50.0)}]
+  if {$repeaters > 0} {
+    insert_chain [lmap iterm [input_loads $net] {get_pins [pin_name $iterm]}] $repeaters BUFx12f_ASAP7_75t_SL \
+      $from $at ${group}_trunk
+    set net [[[find_inst ${group}_trunk_$repeaters*] findITerm Y] getNet]
+    puts "$group: $repeaters repeaters over [format %.0f [distance $from $at]] um to its sinks"
+  }
+
+  # The flops are split along x into regions of about 120 um, so that each region's tree stays shallow,
+  # and each region gets a feed at its centre.
+  set gate_pins {}
+  set flop_pins {}
+  foreach iterm [input_loads $net] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_pins $iterm
+    } else {
+      lappend flop_pins [list [lindex [location $iterm] 0] $iterm]
+    }
+  }
+  if {[llength $flop_pins] == 0} {
+    error "the $group group has no flops"
+  }
+  set flop_pins [lmap entry [lsort -real -index 0 $flop_pins] {lindex $entry 1}]
+  set extent [expr {[lindex [location [lindex $flop_pins end]] 0] - [lindex [location [lindex $flop_pins 0]] 0]}]
+  set regions [expr {max(1, round($extent / 120.0))}]
+  set size [expr {int(ceil([llength $flop_pins] / double($regions)))}]
+  for {set region 0} {$region < $regions} {incr region} {
+    set pins [lrange $flop_pins [expr {$region * $size}] [expr {($region + 1) * $size - 1}]]
+    set feed [feed $net $pins [centre_of $pins] ${group}_flops_$region]
+    lappend feeds [list $group flops $feed]
+    lappend tree_nets [[[$feed findITerm Y] getNet] getName]
+  }
+
+  # The synthesized gates get a feed at their centre and a line each from there, and a tree below.
+  if {[llength $gate_pins] > 0} {
+    set at [centre_of $gate_pins]
+    set feed [feed [nearest_tap $net $at] $gate_pins $at ${group}_gates]
+    lappend feeds [list $group gates $feed]
+    set at [location [$feed findITerm Y]]
+    foreach iterm $gate_pins {
+      set repeaters [expr {int([distance $at [location $iterm]] / 50.0)}]
+      if {$repeaters > 0} {
+        insert_chain [list [get_pins [pin_name $iterm]]] $repeaters BUFx12f_ASAP7_75t_SL $at [location $iterm] \
+          [regsub -all {\W} [[$iterm getInst] getName] _]_line
+      }
+      lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
+  }
+}
+global_connect
+
+# SLICE BRANCHES
+# Each slice gate's branch root drives three buffers in a line to the slice's clock pin, along the spine
+# and then across to the pin, the last one just short of it.
+for {set index 0} {$index < 8} {incr index} {
+  set net [distribution_net [lindex [dict get [clock_roots] slice$index] 0]]
+  set pin [[$block findInst u_slice$index] findITerm clk_dsp]
+  lassign [location [$net getFirstOutput]] root_x root_y
+  lassign [location $pin] pin_x pin_y
+  set last_y [expr {$pin_y + ($pin_y < $root_y ? 3.0 : -3.0)}]
+  insert_chain [list [get_pins u_slice$index/clk_dsp]] 3 BUFx12f_ASAP7_75t_SL [list $root_x $root_y] \
+    [list $pin_x $last_y] slice${index}_branch
+}
+
+# CLOCK TREES
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL -clk_nets $tree_nets \
+  -sink_clustering_enable -repair_clock_nets
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_top_tree $out/cts_tree_built.rpt
+write_checkpoint cts_built
+
+# BALANCE
+# Every group of flops is delayed to the latest group's mean latency at SS: the flops of each feed, the flops
+# under each synthesized gate, and the flops of each slice, which sit behind the slice's own tree. The delay
+# is a line of buffers in front of the feed's tree, the gate or the branch.
+proc flops_below {net} {
+  return [lmap sink [clock_sinks $net] {pin_name [lindex $sink 0]}]
+}
+set slice_tree [dict create]
+foreach corner {SS FF} {
+  lassign [slice_tree_range $corner] early late
+  dict set slice_tree $corner [expr {($early + $late) / 2.0}]
+}
+proc unit_latency {unit} {
+  lassign $unit name pins offset
+  return [expr {[mean_latency $pins SS] + $offset}]
+}
+
+# Each unit is {name pins offset loads goal}: the mean latency of its pins plus the offset is brought up to
+# the goal by lines of buffers in front of the loads. The buffers are SLVT like the trees, so that a unit
+# balanced at SS stays balanced at FF. The first pass counts 20 ps a buffer, more than one adds at SS, so
+# that no unit passes its goal. The later passes count what the first one measured, and the last rounds to
+# the nearest buffer.
+proc balance {units label} {
+  set step 20.0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set added 0
+    set moved 0.0
+    set padded {}
+    set latencies [lmap unit $units {unit_latency $unit}]
+    foreach unit $units latency $latencies {
+      lassign $unit name pins offset loads goal
+      set count [expr {int(($goal - $latency) / $step + ($pass == 3 ? 0.5 : 0.0))}]
+      if {$count < 1} {
+        continue
+      }
+      set load [lindex $loads 0]
+      set at [location [[[ord::get_db_block] findInst [file dirname $load]] findITerm [file tail $load]]]
+      insert_chain [lmap pin $loads {get_pins $pin}] $count BUFx4f_ASAP7_75t_SL $at $at \
+        ${label}_${pass}_[regsub -all {\W} $name _]
+      incr added $count
+      lappend padded [list $unit $latency]
+    }
+    estimate_parasitics -placement
+    foreach entry $padded {
+      lassign $entry unit latency
+      set moved [expr {$moved + [unit_latency $unit] - $latency}]
+    }
+    if {$added > 0} {
+      set step [expr {$moved / $added}]
+    }
+    puts [format "%s pass %d: %d buffers, %.1f ps each" $label $pass $added $step]
+  }
+}
+
+set units {}
+foreach entry $feeds {
+  lassign $entry group kind feed
+  set net [[$feed findITerm Y] getNet]
+  if {$kind eq "flops"} {
+    lappend units [list $group [$feed getName] [flops_below $net] 0.0 [lmap iterm [input_loads $net] {pin_name $iterm}]]
+    continue
+  }
+  foreach gate_pin [gates_below $net] {
+    set gate [$gate_pin getInst]
+    set gated [[$gate findITerm GCLK] getNet]
+    lappend units [list $group ${group}_gate_[$gate getName] [flops_below $gated] 0.0 [list [pin_name $gate_pin]]]
+  }
+}
+for {set index 0} {$index < 8} {incr index} {
+  set first [get_full_name [get_pins -of_objects [get_cells slice${index}_branch_1*] -filter "direction == input"]]
+  lappend units [list slice slice$index [list u_slice$index/clk_dsp] [dict get $slice_tree SS] [list $first]]
+}
+
+# The goal is the latest unit. clk_fab is brought to the same latency, although nothing times it against
+# clk_dsp, because in shift mode scan_clk drives both trees and their chains meet the same ports.
+set goal 0.0
+foreach unit $units {
+  set goal [expr {max($goal, [unit_latency [lrange $unit 1 end]])}]
+}
+set delay_units [lmap unit $units {list {*}[lrange $unit 1 end] $goal}]
+puts [format "balance goal at SS: %.1f ps" $goal]
+balance $delay_units balance
+
+# SRAM CLOCK PINS BACK
+# Each SRAM clock pin hangs on the nearest node of its group's tree that is early enough, behind a line of
+# buffers that brings it to 50 ps before the goal. Its inputs need 60 ps of hold, and the early
+# clock gives that margin to every input at once. The outputs gain the same time.
+set sram_advance 50.0
+proc tree_nodes {net} {
+  set nodes [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set below [[[$iterm getInst] findITerm Y] getNet]
+      if {$below ne "NULL"} {
+        lappend nodes {*}[tree_nodes $below]
+      }
+    }
+  }
+  return $nodes
+}
+set sram_units {}
+foreach entry $sram_clock_pins {
+  lassign $entry group iterm
+  set pin_goal [expr {$goal - $sram_advance}]
+  lassign [location $iterm] pin_x pin_y
+
+  # The pin's line has a buffer every 40 um and at least one, about 30 ps each at SS with its wire. Where no
+  # node is early enough, the pin takes the one that reaches it first.
+  set best ""
+  set best_distance 1e9
+  set earliest ""
+  set earliest_arrival 1e9
+  foreach node [concat {*}[lmap net [dict get [clock_roots] $group] {tree_nodes $net}]] {
+    set driver [$node getFirstOutput]
+    set arrivals [pin_arrivals [pin_name $driver]]
+    if {![dict exists $arrivals SS]} {
+      continue
+    }
+    lassign [location $driver] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set sides [dict get $arrivals SS]
+    set arrival [expr {([dict get $sides min] + [dict get $sides max]) / 2.0 + 30.0 * max(1, int(ceil($distance / 40.0)))}]
+    if {$arrival <= $pin_goal && $distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+    if {$arrival < $earliest_arrival} {
+      set earliest $node
+      set earliest_arrival $arrival
+      set earliest_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best $earliest
+    set best_distance $earliest_distance
+    puts [format "%s: no node early enough, the earliest reaches it at about %.0f ps" [pin_name $iterm] $earliest_arrival]
+  }
+  $iterm connect $best
+  estimate_parasitics -placement
+  set name [pin_name $iterm]
+  set from [location [$best getFirstOutput]]
+  set repeaters [expr {max(1, int(ceil($best_distance / 40.0)))}]
+  insert_chain [list [get_pins $name]] $repeaters BUFx12f_ASAP7_75t_SL $from [list $pin_x $pin_y] \
+    sram_[regsub -all {\W} $name _]
+  lappend sram_units [list $name [list $name] 0.0 [list $name] $pin_goal]
+  puts [format "%s: %s, %.0f um away" $name [$best getName] $best_distance]
+}
+estimate_parasitics -placement
+balance $sram_units sram_delay
+
+report_top_tree $out/cts_tree_balanced.rpt
+
+# LEGALIZATION
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+estimate_parasitics -placement
+report_top_tree $out/cts_tree.rpt
+report_timing_summary $out/cts_before_repair.rpt
+write_checkpoint cts_balanced
+
+# REPAIR
+# scan_en is left free for the electrical repair, so that the enable gets its buffers, and held low for timing
+# repair, as in functional mode. The scan flop's hold check on SI has an arc without a condition, so the
+# paths from QN to SI are repaired here as well.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 15
+detailed_placement
+estimate_parasitics -placement
+check_placement -verbose
+
+report_top_tree $out/cts_tree_after_repair.rpt
+report_gate_enables $out/cts_gate_enables.rpt
+report_timing_summary $out/cts_timing.rpt
+set paths $out/cts_paths.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 -scenes SS > $paths
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 -scenes FF >> $paths
+
+write_checkpoint cts
+report_stage cts

@@ -1,0 +1,71 @@
+source [file dirname [info script]]/corners.tcl
+set ::clock_tree_built 1
+open_top_corners $::env(IN)
+
+proc count_markers {file pattern} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file]
+  set count [regexp -all -line $pattern [read $handle]]
+  close $handle
+  return $count
+}
+
+# GLOBAL ROUTE
+set congestion $out/global_route_congestion.rpt
+file delete -force $congestion
+pin_access
+global_route -congestion_report_file $congestion -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_timing_summary $out/global_route_before_repair.rpt
+report_top_tree $out/global_route_tree.rpt
+
+# REPAIR ON GLOBAL ROUTES
+# As in the tree stage, scan_en is free only for the electrical repair.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+estimate_parasitics -global_routing
+
+# ANTENNAS
+# The kit's LEF carries no antenna rules, so the check is expected to find nothing. A repair would need a diode
+# that the kit lacks, so a violation stops the run here.
+set antenna_violations [check_antennas -report_file $out/global_route_antennas.rpt]
+
+# JUDGEMENT BEFORE DETAILED ROUTING
+set overflow [count_markers $congestion {^violation type}]
+set wns [sta::worst_slack -max -scene SS]
+report_timing_summary $out/global_route_timing.rpt
+set handle [open $out/global_route_timing.rpt a]
+puts $handle "overflow_markers $overflow"
+puts $handle "antenna_violations $antenna_violations"
+close $handle
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 -scenes SS > $out/global_route_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 -scenes FF >> $out/global_route_paths.rpt
+write_checkpoint global_route
+report_stage global_route
+if {$overflow > 0 || $antenna_violations > 0 || $wns < $::env(WNS_FLOOR)} {
+  error "global route: $overflow overflow markers, $antenna_violations antenna violations, setup WNS $wns ps"
+}
+
+# DETAILED ROUTE
+set violations $out/route_drc.rpt
+detailed_route -output_drc $violations -save_guide_updates -verbose 1
+set antenna_violations [check_antennas -report_file $out/route_antennas.rpt]
+set drc_count [count_markers $violations {^violation type}]
+
+write_checkpoint route
+report_stage route
+set handle [open $out/route_checks.rpt w]
+puts $handle "drc_markers     $drc_count"
+puts $handle "antenna_viol    $antenna_violations"
+close $handle
+if {$drc_count > 0 || $antenna_violations > 0} {
+  error "detailed route: $drc_count DRC markers, $antenna_violations antenna violations"
+}

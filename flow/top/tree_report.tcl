@@ -1,0 +1,231 @@
+# ROOTS
+# Each group of sinks hangs from the nets of one root: a regional gate, the ungated root at the centre or
+# the clk_fab mux. Once the tree stage has made the ungated group's feeds, some of which take their clock
+# from the trunk, the feeds are its nets. Sinks under a synthesized clock gate keep their group with the
+# suffix _gated.
+proc clock_roots {} {
+  set block [ord::get_db_block]
+  set roots [dict create]
+  set free_feeds {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_clocks\.u_gate_(\w+)\.u_icg$} $name -> group]} {
+      dict set roots $group [list [[$inst findITerm GCLK] getNet]]
+    } elseif {[string match trunk_free* $name]} {
+      set free_root [[$inst findITerm Y] getNet]
+    } elseif {[regexp {^free_(flops_[0-9]+|gates)$} $name]} {
+      lappend free_feeds [[$inst findITerm Y] getNet]
+    }
+  }
+  dict set roots free [expr {[llength $free_feeds] > 0 ? $free_feeds : [list $free_root]}]
+  set fab_mux [[lindex [[[$block findBTerm clk_fab] getNet] getITerms] 0] getInst]
+  dict set roots fab [list [[$fab_mux findITerm Y] getNet]]
+  return $roots
+}
+
+# The net below a chain of single buffers, where a group's tree starts
+proc distribution_net {net} {
+  while {1} {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+}
+
+# Every sink pin below a net, as {iterm gated} pairs. Buffers, inverters and clock gates are passed through.
+# Flops and macros are sinks, and the tree builder's dummy loads are not.
+proc clock_sinks {net {gated 0}} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set below [[$inst findITerm Y] getNet]
+      if {$below ne "NULL"} {
+        lappend sinks {*}[clock_sinks $below $gated]
+      }
+    } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+      set below [[$inst findITerm GCLK] getNet]
+      if {$below ne "NULL"} {
+        lappend sinks {*}[clock_sinks $below 1]
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master] || [[$inst getMaster] isBlock]} {
+      lappend sinks [list $iterm $gated]
+    }
+  }
+  return $sinks
+}
+
+# The clock pins of the clock gates below a net, through buffers
+proc gates_below {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set below [[$inst findITerm Y] getNet]
+      if {$below ne "NULL"} {
+        lappend gates {*}[gates_below $below]
+      }
+    } elseif {[string match ICG* $master]} {
+      lappend gates $iterm
+    }
+  }
+  return $gates
+}
+
+# Early and late arrival (ps) of a rising clock at a pin, per corner: {corner {min early max late}}.
+proc pin_arrivals {pin_name} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $pin_name]
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+      lassign $key clock corner edge
+      if {$edge ne "rise"} {
+        continue
+      }
+      dict set found $corner $side [expr {$time * 1e12}]
+    }
+  }
+  return $found
+}
+
+# The slice's own tree from its clock pin to its flops at one corner, as {earliest latest} in ps, read from
+# the view that the top is timed with.
+proc slice_tree_range {corner} {
+  set suffix [string tolower $corner]
+  set views [glob -nocomplain $::env(SLICE_VIEWS)/srx_slice_$suffix.lib $::env(SLICE_VIEWS)/srx_slice_$corner.lib]
+  set handle [open [lindex $views 0]]
+  set text [read $handle]
+  close $handle
+  regexp {pin\("clk_dsp"\)(.*?)\n    \}} $text -> body
+  regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $body -> early
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $body -> late
+  return [list $early $late]
+}
+
+# TREE REPORT
+# One line per group and corner with the late arrival at its sinks, as the own clock checks count latency.
+# A slice's flops are its clock pin plus the earliest and latest path of its own tree from its view, which
+# overstates their spread by the early derate of the earliest one. Then the insertion and skew of every
+# clk_dsp flop of both levels, and the regional gates' outputs.
+proc report_top_tree {file} {
+  sta::worst_slack_cmd max
+  set handle [open $file w]
+  set by_group [dict create]
+  dict for {group nets} [clock_roots] {
+    foreach sink [concat {*}[lmap net $nets {clock_sinks $net}]] {
+      lassign $sink iterm gated
+      set label $group
+      if {$gated} {
+        append label _gated
+      }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        append label "/[[$iterm getMTerm] getName]"
+      }
+      dict lappend by_group $label "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+
+  puts $handle [format "%-16s %-3s %6s %9s %9s %9s %8s" group cor sinks min_ps mean_ps max_ps spread]
+  set dsp_low [dict create]
+  set dsp_high [dict create]
+  foreach label [lsort [dict keys $by_group]] {
+    set times [dict create]
+    foreach pin [dict get $by_group $label] {
+      dict for {corner sides} [pin_arrivals $pin] {
+        set time [dict get $sides max]
+        if {[string match slice*/clk_dsp $label]} {
+          lassign [slice_tree_range $corner] early late
+          set time [list [expr {$time + $early}] [expr {$time + $late}]]
+        }
+        dict lappend times $corner {*}$time
+      }
+    }
+    foreach corner [lsort [dict keys $times]] {
+      set values [dict get $times $corner]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set count [llength [dict get $by_group $label]]
+      puts $handle [format "%-16s %-3s %6d %9.1f %9.1f %9.1f %8.1f" $label $corner $count $low $mean $high [expr {$high - $low}]]
+      if {![string match fab* $label] && (![string match */* $label] || [string match slice*/clk_dsp $label])} {
+        dict set dsp_low $corner [expr {[dict exists $dsp_low $corner] ? min([dict get $dsp_low $corner], $low) : $low}]
+        dict set dsp_high $corner [expr {[dict exists $dsp_high $corner] ? max([dict get $dsp_high $corner], $high) : $high}]
+      }
+    }
+  }
+  foreach corner [lsort [dict keys $dsp_low]] {
+    set low [dict get $dsp_low $corner]
+    set high [dict get $dsp_high $corner]
+    puts $handle [format "clk_dsp both levels %-3s insertion %6.1f to %6.1f  skew %6.1f  (limits 595, 100)" \
+      $corner $low $high [expr {$high - $low}]]
+  }
+
+  # Regional gates, late arrival at the output as the gate targets count it
+  puts $handle ""
+  puts $handle [format "%-28s %-3s %9s %9s" gate cor late_ps early_ps]
+  set late [dict create]
+  foreach gate [lsort [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]] {
+    if {![string match u_clocks.u_gate_*.u_icg $gate]} {
+      continue
+    }
+    dict for {corner sides} [pin_arrivals $gate/GCLK] {
+      puts $handle [format "%-28s %-3s %9.1f %9.1f" $gate $corner [dict get $sides max] [dict get $sides min]]
+      dict lappend late $corner [dict get $sides max]
+    }
+  }
+  dict for {corner values} $late {
+    set high [tcl::mathfunc::max {*}$values]
+    set low [tcl::mathfunc::min {*}$values]
+    puts $handle [format "gates %-3s latest %6.1f (limit 260)  spread %5.1f (limit 25)" $corner $high [expr {$high - $low}]]
+  }
+  close $handle
+  puts [read [set handle [open $file]]][close $handle]
+}
+
+# CLOCK GATE ENABLES
+# Worst setup and hold slack (ps) at the enable of every clock gate, the regional gates first, at each corner
+proc report_gate_enables {file} {
+  set handle [open $file w]
+  puts $handle [format "%-32s %-3s %10s %10s" gate cor setup_ps hold_ps]
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates [$inst getName]
+    }
+  }
+  set regional [lsort [lsearch -all -inline -glob $gates u_clocks.*]]
+  set worst [dict create]
+  foreach gate [concat $regional [lsort [lsearch -all -inline -not -glob $gates u_clocks.*]]] {
+    foreach corner {SS FF} {
+      set slacks {}
+      foreach side {max min} {
+        set ends [find_timing_paths -to [get_pins $gate/ENA] -path_delay $side -scenes $corner]
+        set slack [expr {[llength $ends] > 0 ? [[lindex $ends 0] slack] * 1e12 : "none"}]
+        lappend slacks $slack
+        if {$slack ne "none"} {
+          set key [list [expr {[string match u_clocks.* $gate] ? "regional" : "synthesized"}] $corner $side]
+          dict set worst $key [expr {[dict exists $worst $key] ? min([dict get $worst $key], $slack) : $slack}]
+        }
+      }
+      puts $handle [format "%-32s %-3s %10s %10s" $gate $corner {*}[lmap slack $slacks {
+        expr {$slack eq "none" ? "none" : [format %.1f $slack]}}]]
+    }
+  }
+  dict for {key slack} $worst {
+    puts $handle [format "worst %-11s %-3s %-5s %8.1f" {*}$key $slack]
+  }
+  close $handle
+}

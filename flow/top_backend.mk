@@ -1,0 +1,128 @@
+# SETTINGS
+# Driven alone with 'make -f flow/top_backend.mk top-route', or included by the main Makefile. The tree stage
+# reads TOP_CTS_IN, so that a stage can be put in front of it. The back end runs on four threads unless
+# TOP_BACKEND_THREADS says otherwise.
+BUILD ?= build
+T ?= $(BUILD)/top
+OPENROAD ?= openroad -exit -no_init
+KLAYOUT ?= klayout -zz
+FLOW_COMMON ?= flow/platform.tcl flow/open.tcl
+TOP_SDC ?= constraints/srx_top.func.sdc
+TOP_SDC_FILES ?= $(TOP_SDC) constraints/srx_top.common.sdc
+TOP_SHIFT_SDC := constraints/srx_top.shift.sdc
+TOP_CTS_IN ?= $(T)/trunk.odb
+TOP_BACKEND_THREADS ?= 4
+TOP_BACKEND_COMMON := $(FLOW_COMMON) flow/slice/corners.tcl flow/top/corners.tcl flow/top/tree_report.tcl
+
+# The slice as the top sees it: its routed views and its GDS
+TOP_SLICE_VIEW_DIR ?= $(T)/slice_views
+TOP_SLICE_VIEW_FILES ?= $(or $(TOP_SLICE_VIEWS),$(wildcard $(TOP_SLICE_VIEW_DIR)/srx_slice*))
+TOP_SLICE_TT_VIEW ?= $(firstword $(wildcard $(TOP_SLICE_VIEW_DIR)/srx_slice_tt.lib) $(TOP_SLICE_VIEW_DIR)/srx_slice_TT.lib)
+TOP_SLICE_GDS ?= $(BUILD)/slice/final.gds
+
+TOP_BACKEND_ENV = DESIGN=srx_top OUT=$(T) THREADS=$(TOP_BACKEND_THREADS) TOP_LAYER=M7 SDC=$(TOP_SDC) \
+  SLICE_VIEWS=$(TOP_SLICE_VIEW_DIR)
+
+# Global route must end without overflow and within this setup slack (ps) before detailed routing starts.
+TOP_ROUTE_WNS_FLOOR ?= -20
+
+.PHONY: FORCE
+
+# INPUT HASHES
+ifndef hash
+define hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(VARS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@:.hash=): inputs changed"; fi
+endef
+endif
+
+ifndef run_log
+define run_log
+	@echo "$(notdir $(basename $(2))) > $(2)"
+	@$(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+endif
+
+# CLOCK TREE
+$(T)/cts.hash: private VARS = in $(TOP_CTS_IN)
+$(T)/cts.hash: $(TOP_CTS_IN) $(TOP_SLICE_VIEW_FILES) flow/top/cts.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC_FILES) FORCE
+	$(hash)
+$(T)/cts.odb: $(T)/cts.hash
+	$(call run_log,$(TOP_BACKEND_ENV) IN=$(TOP_CTS_IN) $(OPENROAD) flow/top/cts.tcl,$(T)/cts.log)
+
+# HOLD IN SHIFT MODE
+$(T)/shift_hold.hash: $(T)/cts.odb flow/top/shift_hold.tcl $(TOP_BACKEND_COMMON) $(TOP_SHIFT_SDC) $(TOP_SDC_FILES) FORCE
+	$(hash)
+$(T)/shift_hold.odb: $(T)/shift_hold.hash
+	$(call run_log,$(TOP_BACKEND_ENV) SDC=$(TOP_SHIFT_SDC) IN=$(T)/cts.odb $(OPENROAD) flow/top/shift_hold.tcl,$(T)/shift_hold.log)
+
+# ROUTING
+$(T)/route.hash: private VARS = wns_floor $(TOP_ROUTE_WNS_FLOOR)
+$(T)/route.hash: $(T)/shift_hold.odb flow/top/route.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC_FILES) FORCE
+	$(hash)
+$(T)/route.odb: $(T)/route.hash
+	$(call run_log,$(TOP_BACKEND_ENV) IN=$(T)/shift_hold.odb WNS_FLOOR=$(TOP_ROUTE_WNS_FLOOR) $(OPENROAD) flow/top/route.tcl,$(T)/route.log)
+
+# FILL AND STREAM
+# The layer file names the LEFs relative to the DEF's folder, so it is written for the folder of final.def.
+# The SRAM has no layout in the kit, so its cell stays empty in the GDS.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_SLICE_VIEW_DIR)/srx_slice.lef
+$(T)/route.spef: $(T)/route.odb flow/slice/extract.tcl
+	$(call run_log,$(TOP_BACKEND_ENV) IN=$(T)/route.odb SPEF=$@ $(OPENROAD) flow/slice/extract.tcl,$(T)/route_extract.log)
+$(T)/finish.hash: $(T)/route.odb $(T)/route.spef flow/top/finish.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC_FILES) FORCE
+	$(hash)
+$(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef &: $(T)/finish.hash
+	$(call run_log,$(TOP_BACKEND_ENV) IN=$(T)/route.odb SPEF=$(T)/route.spef $(OPENROAD) flow/top/finish.tcl,$(T)/finish.log)
+$(T)/final.gds: $(T)/final.def $(TOP_SLICE_GDS)
+	$(call run_log,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(T)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(T),$(T)/klayout_tech.log)
+	$(call run_log,GDS_ALLOW_EMPTY=fakeregfile_128x64 $(KLAYOUT) -rd design_name=srx_top -rd in_def=$(T)/final.def \
+	  -rd in_files="$(TOP_GDS_CELLS) $(TOP_SLICE_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(T)/final.gds \
+	  -rd tech_file=$(T)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,$(T)/gds.log)
+
+# VIEWS FOR INTEGRATION
+# One corner a session, because with several loaded the fast view takes the slow clock-to-output.
+TV := $(T)/views
+TOP_VIEWS := $(TV)/srx_top.lef $(TV)/srx_top_ss.lib $(TV)/srx_top_tt.lib $(TV)/srx_top_ff.lib
+$(TV)/views.hash: $(T)/final.odb $(T)/final.spef $(TOP_SLICE_VIEW_FILES) $(TOP_SLICE_TT_VIEW) flow/top/views.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
+	$(hash)
+$(TOP_VIEWS) &: $(TV)/views.hash
+	$(call run_log,$(TOP_BACKEND_ENV) OUT=$(TV) IN=$(T)/final.odb SPEF=$(T)/final.spef CORNER=SS $(OPENROAD) flow/top/views.tcl,$(TV)/views_ss.log)
+	$(call run_log,$(TOP_BACKEND_ENV) OUT=$(TV) IN=$(T)/final.odb SPEF=$(T)/final.spef CORNER=TT $(OPENROAD) flow/top/views.tcl,$(TV)/views_tt.log)
+	$(call run_log,$(TOP_BACKEND_ENV) OUT=$(TV) IN=$(T)/final.odb SPEF=$(T)/final.spef CORNER=FF $(OPENROAD) flow/top/views.tcl,$(TV)/views_ff.log)
+
+# HAND-OFF
+# GDS, LEF, Liberty at three corners, netlist, parasitics and the constraints of both modes, under the design's name
+TH := $(T)/handoff
+TOP_HANDOFF := $(TH)/srx_top.gds $(TH)/srx_top.lef $(TH)/srx_top_ss.lib $(TH)/srx_top_tt.lib $(TH)/srx_top_ff.lib \
+  $(TH)/srx_top.v $(TH)/srx_top.spef $(TH)/srx_top.func.sdc $(TH)/srx_top.shift.sdc $(TH)/srx_top.common.sdc
+$(TH)/srx_top.gds: $(T)/final.gds
+$(TH)/srx_top.v: $(T)/final.v
+$(TH)/srx_top.spef: $(T)/final.spef
+$(TH)/srx_top.lef: $(TV)/srx_top.lef
+$(TH)/srx_top_ss.lib: $(TV)/srx_top_ss.lib
+$(TH)/srx_top_tt.lib: $(TV)/srx_top_tt.lib
+$(TH)/srx_top_ff.lib: $(TV)/srx_top_ff.lib
+$(TH)/srx_top.func.sdc: constraints/srx_top.func.sdc
+$(TH)/srx_top.shift.sdc: constraints/srx_top.shift.sdc
+$(TH)/srx_top.common.sdc: constraints/srx_top.common.sdc
+$(TOP_HANDOFF):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# STAGES
+.PHONY: top-cts top-shift-hold top-route top-finish top-gds top-views top-handoff top-backend
+top-cts: $(T)/cts.odb
+top-shift-hold: $(T)/shift_hold.odb
+top-route: $(T)/route.odb
+top-finish: $(T)/final.odb $(T)/final.gds
+top-gds: $(T)/final.gds
+top-views: $(TOP_VIEWS)
+top-handoff: $(TOP_HANDOFF)
+top-backend: top-finish top-views top-handoff
+
+FORCE:
