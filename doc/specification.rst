@@ -928,3 +928,120 @@ Sign-off judges each level's own share.
 
 The four-state reset simulation is the last of the checks and runs
 unchanged.
+
+Clock tree of the top
+---------------------
+
+The ``clk_dsp`` trunk runs from the port through the test mux and four
+BUFx12f SLVT buffers along the spine to the centre node, where the ten
+regional gates stand together. The tree stage builds everything else from
+that node, and then brings every group of flops of both levels to one
+latency with lines of delay buffers.
+
+* The ungated top flops take their clock from a buffer beside the gates, so
+  that they share the trunk with the slices. They are split along the die
+  into three regions with equal numbers of flops, each with a feed at its
+  centre and a tree of its own.
+* The training and accumulator gates each drive a feed at the centre of
+  their flops. The training flops sit in the west head, so four buffers
+  first carry the training clock 200 um back along the spine.
+* The clock gates that synthesis made (40 at ``TAPS`` = 2) get a feed of
+  their own at their centre and a line of buffers to each gate, so that each
+  gated group can be delayed on its own. Most of the ungated group's gates
+  stand in the west head, so their feed takes its clock from the trunk
+  buffer nearest to them and not from the centre.
+* Each slice gate drives a branch of four BUFx12f buffers, one beside the
+  gate and three in a line to the slice's clock pin. The branches run 60 to
+  175 um, and we match them by delay rather than by length, with the lines
+  below.
+* ``clk_fab`` starts at its test mux at the west port.
+* ``scan_clk`` reaches the ten test muxes through a line of buffers along
+  the spine, with a buffer at each column that drives one beside each of its
+  two ``clk_adc`` muxes. Unbuffered, that net reached the far muxes about
+  700 ps after the port in shift mode at FF.
+
+We balance at SS. Once the trees are built, the mean latency of every group
+is measured: the flops of each feed, the flops behind each synthesized gate,
+and the flops of each slice, which are counted as the arrival at the slice's
+clock pin plus the middle of its view's clock tree paths (108.6 and
+128.1 ps at SS). The latest group sets the goal. Every other group gets a
+line of BUFx4f SLVT buffers, about 14 ps each at SS, in front of its feed's
+tree, its gate or its branch, in three measured passes, so that it ends
+within half a buffer of the goal. The lines are SLVT like the trees, so that
+the groups stay balanced at FF. ``clk_fab`` is brought to the same goal,
+although nothing times it against ``clk_dsp``, because in shift mode
+``scan_clk`` drives both trees and their chains meet the same ports.
+
+The goal follows from the floorplan. The regional gates' outputs are at
+about 237 ps, and the slices' flops would sit at 420 to 465 ps with their
+own tree. The latest groups are the training flops behind their gates, whose
+clock runs to the west head and through a gate and its subtree, and the
+ungated regions, whose trees are four to five buffers deep. So the goal is
+about 470 ps (middle of early and late) at SS. With the late derate and the
+spread of the widest tree, the latest flop then sees about 530 ps, which
+leaves 65 ps of the 595 ps limit for the change that routing brings. The
+skew limit of 100 ps is shared by the spread of the ungated trees
+(about 50 ps), the slice's own tree (15 to 20 ps) and half a delay buffer.
+
+Each SRAM clock pin is taken off before the tree builder runs, because it
+would give the four SRAMs a tree of their own, and it is then hung on the
+nearest node of its group's tree that is early enough. A line of buffers
+brings it to 50 ps before the goal. The SRAM's inputs need 60 ps of hold at
+every corner, and the early clock gives that margin to all of them at once.
+Its outputs gain the same time.
+
+The regional gates are clocked about 240 ps before the top's flops, so an
+enable launched by a top flop has 888 - 240 = 648 ps, less 44 ps of setup at
+the gate and 27 ps of uncertainty. The five registers that make the ten
+enables (``freeze``, ``reset_active``, ``adapt_spine``,
+``preset_spine_valid`` and ``slices_on``) and their logic therefore stand
+beside the gates, and their placement buffers are replaced by the repair.
+The first freeze register stays at the east edge, because it is a port
+register and must be clocked near the mean.
+
+After the tree, the constraints are read again, so that the port budgets
+count from the built tree. Setup and hold are then repaired at SS and FF
+together, with 5 ps of setup margin and 15 ps of hold margin, and shift-mode
+hold with 10 ps. The scan flop's hold check on SI has an arc without a
+condition, so the chains' hops are repaired in both modes.
+
+On the placed top with the 68 um spine, with placement parasitics and
+before routing, the tree gave the figures below. Latency is the late
+arrival with the OCV derate, as the own checks count it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - limit
+   * - regional gate outputs, latest (ps)
+     - 236.6
+     - 145.0
+     - 260
+   * - spread of the ten gates (ps)
+     - 1.6
+     - 1.7
+     - 25
+   * - ``clk_dsp`` insertion, both levels (ps)
+     - 475 to 529
+     - 306 to 347
+     - 595
+   * - ``clk_dsp`` skew, both levels (ps)
+     - 53.7
+     - 40.7
+     - 100
+   * - enable slack, regional gates, setup and hold (ps)
+     - +181, +372
+     - +495, +215
+     - 0
+   * - enable slack, synthesized gates, setup and hold (ps)
+     - +38, +111
+     - +394, +56
+     - 0
+
+The tree builder adds 937 buffers and 629 dummy loads, the feeds, lines,
+branches and the ``scan_clk`` line 93 buffers, the delay lines 503 (48 of them for the SRAM pins), and
+the repair 5,754 hold buffers in functional mode and 504 in shift mode. SLVT
+cells are then 15.6% of the top's cells.
