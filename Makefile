@@ -158,10 +158,10 @@ $(T)/detail_place.odb: $(T)/detail_place.hash
 # Trial clk_dsp trunk to the ten regional gates, measured at SS and FF
 TRUNK_STAGES ?= 4
 $(T)/trunk.hash: private VARS = stages $(TRUNK_STAGES)
-$(T)/trunk.hash: $(T)/detail_place.odb $(TOP_SLICE_VIEWS) flow/top/trunk.tcl flow/top/trunk_latency.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
+$(T)/trunk.hash: $(T)/scan_stitch.odb $(TOP_SLICE_VIEWS) flow/top/trunk.tcl flow/top/trunk_latency.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
 	$(hash)
 $(T)/trunk.odb: $(T)/trunk.hash
-	$(call run_log,$(TOP_ENV) IN=$(T)/detail_place.odb TRUNK_STAGES=$(TRUNK_STAGES) TOP_BAND=$(TOP_BAND) TOP_SPINE=$(TOP_SPINE) \
+	$(call run_log,$(TOP_ENV) IN=$(T)/scan_stitch.odb TRUNK_STAGES=$(TRUNK_STAGES) TOP_BAND=$(TOP_BAND) TOP_SPINE=$(TOP_SPINE) \
 	  $(OPENROAD) flow/top/trunk.tcl,$(T)/trunk.log)
 	$(call run_log,$(TOP_ENV) IN=$(T)/trunk.odb CORNER=SS $(OPENROAD) flow/top/trunk_latency.tcl,$(T)/trunk_SS.log)
 	$(call run_log,$(TOP_ENV) IN=$(T)/trunk.odb CORNER=FF $(OPENROAD) flow/top/trunk_latency.tcl,$(T)/trunk_FF.log)
@@ -189,6 +189,65 @@ top-place: $(T)/detail_place.odb
 top-trunk: $(T)/trunk.odb
 top-global-route: $(T)/global_route.odb
 
+# Scan stitching of the top after placement, and the scan shift simulation of both levels
+include flow/scan.mk
+
+# The back end of the top, from the trunk: tree, routing, GDS, views and hand-off
+TOP_CTS_IN := $(T)/trunk.odb
+TOP_SLICE_VIEW_DIR := $(T)/slice_views
+include flow/top_backend.mk
+
+# HAND-OFF OF THE SLICE
+SH := $(S)/handoff
+SLICE_HANDOFF := $(SH)/srx_slice.gds $(SH)/srx_slice.lef $(SH)/srx_slice_ss.lib $(SH)/srx_slice_tt.lib \
+  $(SH)/srx_slice_ff.lib $(SH)/srx_slice.v $(SH)/srx_slice.spef $(SH)/srx_slice.func.sdc $(SH)/srx_slice.shift.sdc \
+  $(SH)/srx_slice.common.sdc
+$(SH)/srx_slice.gds: $(S)/final.gds
+$(SH)/srx_slice.v: $(S)/final.v
+$(SH)/srx_slice.spef: $(S)/final.spef
+$(SH)/srx_slice.lef: $(V)/srx_slice.lef
+$(SH)/srx_slice_ss.lib: $(V)/srx_slice_ss.lib
+$(SH)/srx_slice_tt.lib: $(V)/srx_slice_tt.lib
+$(SH)/srx_slice_ff.lib: $(V)/srx_slice_ff.lib
+$(SH)/srx_slice.func.sdc: constraints/srx_slice.func.sdc
+$(SH)/srx_slice.shift.sdc: constraints/srx_slice.shift.sdc
+$(SH)/srx_slice.common.sdc: constraints/srx_slice.common.sdc
+$(SLICE_HANDOFF):
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: slice-handoff
+slice-handoff: $(SLICE_HANDOFF)
+
+# The project's own sign-off checks
+include flow/checks.mk
+
+# SIGN-OFF
+# Both levels from synthesis to GDS and views, the sign-off command on each, the scan shift simulations and the
+# project's own checks. Every step runs whatever the ones before it gave, and the target fails if any failed.
+# The command ends with exit 0 on SIGNOFF OPEN, when every failing item is on signoff/pending.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_STEPS := slice-backend slice-handoff signoff-slice top-backend signoff-top top-scan-sim top-scan-sim-broken \
+  checks checks-selftest
+.PHONY: signoff signoff-slice signoff-top
+signoff-slice: $(S)/final.gds $(SLICE_BACKEND_VIEWS)
+	signoff run signoff/srx_slice.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_slice.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff_slice.log; exit $$status
+
+signoff-top: $(T)/final.gds $(TOP_SLICE_VIEWS)
+	signoff run signoff/srx_top.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_top.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff_top.log; exit $$status
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	grep -h '^SIGNOFF' $(BUILD)/signoff_slice.log $(BUILD)/signoff_top.log 2>/dev/null; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
 # FIRST SYNTHESIS COUNT
 # The stock ORFS synthesis script with a clock-only SDC, optionally at another TAPS in a copy of the package.
 TRIAL_LEVEL = $(patsubst %-orfs-count,%,$@)
@@ -205,10 +264,12 @@ slice-orfs-count top-orfs-count:
 	@grep -m1 -B1 -A1 "cells$$" $(TRIAL_DIR)/reports/asap7/srx_$(TRIAL_LEVEL)/base/synth_stat.txt
 
 # LAYOUT PICTURES
-# The non-interactive renderer writes JPEG only, so the picture is converted afterwards.
+# The non-interactive renderer writes JPEG only, so the picture is converted afterwards. The renderer leaves out
+# cells that are smaller than a pixel, so the top is drawn at 1,400 pixels and scaled down to 900.
+PICTURE_PIXELS ?= 480
 %.png: %.odb flow/picture.tcl
-	$(call run_log,QT_QPA_PLATFORM=offscreen DESIGN=picture OUT=$(@D) THREADS=$(THREADS) IN=$< PIXELS=480 PICTURE=$(abspath $*.jpg) \
-	  $(OPENROAD) flow/picture.tcl,$*.picture.log)
-	@convert $*.jpg -colors 32 $@
+	$(call run_log,QT_QPA_PLATFORM=offscreen DESIGN=picture OUT=$(@D) THREADS=$(THREADS) IN=$< PIXELS=$(PICTURE_PIXELS) \
+	  PICTURE=$(abspath $*.jpg) $(OPENROAD) flow/picture.tcl,$*.picture.log)
+	@convert $*.jpg -resize '900x>' -colors 32 $@
 
 FORCE:
