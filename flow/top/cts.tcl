@@ -65,6 +65,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
   set others {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] == ([$bterm getIoType] eq "OUTPUT") && ![regexp {^(SDFH|BUF)} [[[$iterm getInst] getMaster] getName]]} {
