@@ -1,5 +1,7 @@
 include = "signoff/srx_top.limits.toml"
 design = "designs/srx_top.json"
+# The top holds eight slices and four SRAMs, so every tool gets four times its usual time.
+patience = 4
 
 [files]
 synth = "build/top/synth.v"
