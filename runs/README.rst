@@ -198,3 +198,12 @@ is the placed cell area with taps, without macros.
      - 0
      - not run
      - 5,822.7
+   * - `top_backend <top_backend.rst>`_
+     - top, 2
+     - detailed route, not finished
+     - -1.1 (global route, after repair), +5.6 after the tree
+     - -2.5
+     - +15.0 (FF, global route)
+     - 0
+     - 3 (M4)
+     - 6,712.9 (after the tree)
