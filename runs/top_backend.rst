@@ -71,11 +71,11 @@ Detailed route
    3 and on     3             stubborn tiles, about a minute each
 
 The three markers left are ``Rect Only`` on M4. Detailed routing runs up
-to 64 iterations, and the three markers stay, so the run was still in its
-stubborn-tile passes when this record was written (iteration 21 at about
-88 minutes after it started). The route and finish stages now count such
-markers and go on to the GDS, so that sign-off shows them, and the reroute
-in the finish stage is cut at eight passes.
+to 64 iterations by default, and the three markers stayed, so the run was
+stopped in its 21st pass, two hours after the route stage started, without
+writing its database. The route and finish stages now count such markers
+and go on to the GDS, so that sign-off shows them. The main route is cut at
+20 passes and the reroute in the finish stage at eight.
 
 Not done in this run: the finish stage, the GDS and views of the top, the
 whole sign-off run of the top, the scan shift bench on the final netlists

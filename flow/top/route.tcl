@@ -55,8 +55,10 @@ if {$overflow > 0 || $antenna_violations > 0 || $wns < $::env(WNS_FLOOR)} {
 }
 
 # DETAILED ROUTE
+# The route is cut at 20 passes. On the first top the markers fell to three by the fifth pass and then stayed
+# through the stubborn-tile passes, which take one to two minutes each on the whole die.
 set violations $out/route_drc.rpt
-detailed_route -output_drc $violations -save_guide_updates -verbose 1
+detailed_route -output_drc $violations -save_guide_updates -verbose 1 -droute_end_iter 20
 set antenna_violations [check_antennas -report_file $out/route_antennas.rpt]
 set drc_count [count_markers $violations {^violation type}]
 

@@ -35,7 +35,7 @@ made them, and come from the runs recorded up to commit 313bc3e.
 | slice sign-off | SIGNOFF PASS | PASS, +9.5 ps setup (SS), +12.9 ps hold (FF) | `slice_final` |
 | top sign-off | SIGNOFF PASS | not run | `top_backend` |
 | top global route | no overflow | 0 overflow, -1.1 ps setup (SS) after repair | `top_backend` |
-| top detailed route | no DRC marker | 3 markers (M4 `Rect Only`), run not finished | `top_backend` |
+| top detailed route | no DRC marker | 3 markers (M4 `Rect Only`) from the fifth pass on, run stopped in pass 21 | `top_backend` |
 | regional gate outputs | at most 260 ps, within 25 ps | 242.9 ps, 1.6 ps (SS); 148.2 ps, 1.7 ps (FF), after the tree | `top_backend` |
 | clk_dsp insertion and skew across levels | 595 ps, 100 ps | 541.0 ps, 50.7 ps (SS) after the tree; 575.5 ps, 86.5 ps on global routes | `top_backend` |
 | clk_adc skew | 80 ps | 10.8 ps (SS) in the routed slice | `slice_final` |
@@ -68,8 +68,10 @@ reason from a report, a review or a failing test.
   shift bench on the final netlists and the project's own checks on them
   (flat timing, insertion and skew over both levels, gate latency and
   spread, clock-gate enables, summed IR drop). `make signoff` runs all of
-  them but has not been run to the end. Detailed routing ends with three
-  `Rect Only` markers on M4 that the router does not remove.
+  them but has not been run to the end. Detailed routing came down to three
+  `Rect Only` markers on M4 that the router did not remove, and was stopped
+  before it wrote its database, so the route stage must run again (now cut
+  at 20 passes).
 - The clock tree's margins shrink on global routes (575.5 ps against 595 ps,
   86.5 ps of skew against 100 ps); a rebalance on routed parasitics is not
   written.
