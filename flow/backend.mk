@@ -17,21 +17,7 @@ SLICE_ROUTE_WNS_FLOOR ?= -20
 
 .PHONY: FORCE
 
-# INPUT HASHES
-ifndef hash
-define hash
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(VARS)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@:.hash=): inputs changed"; fi
-endef
-endif
-
-ifndef run_log
-define run_log
-	@echo "$(notdir $(basename $(2))) > $(2)"
-	@$(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
-endef
-endif
+include flow/stages.mk
 
 # SCAN STITCHING
 $(S)/scan_stitch.hash: $(S)/detail_place.odb flow/slice/scan_stitch.tcl $(FLOW_COMMON) $(SLICE_SDC_FILES) FORCE

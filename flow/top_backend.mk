@@ -28,21 +28,7 @@ TOP_ROUTE_WNS_FLOOR ?= -20
 
 .PHONY: FORCE
 
-# INPUT HASHES
-ifndef hash
-define hash
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(VARS)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@:.hash=): inputs changed"; fi
-endef
-endif
-
-ifndef run_log
-define run_log
-	@echo "$(notdir $(basename $(2))) > $(2)"
-	@$(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
-endef
-endif
+include flow/stages.mk
 
 # CLOCK TREE
 $(T)/cts.hash: private VARS = in $(TOP_CTS_IN)
