@@ -28,7 +28,7 @@ and `make checks-selftest` saw each of them fail on a bad input, on a trial
 top before routing, but they have not been run on final data of the top. The
 18-chain scan shift bench passed on the stitched, placed top with the routed
 slice netlists, and fails on a copy with one chain broken. Figures below name the run record in `runs/` that
-made them, and come from the runs recorded up to commit 313bc3e.
+made them, and come from the runs recorded up to commit 9ca9f3a.
 
 | target | limit | measured | run |
 |---|---|---|---|
