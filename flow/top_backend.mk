@@ -1,6 +1,6 @@
 # SETTINGS
 # Driven alone with 'make -f flow/top_backend.mk top-route', or included by the main Makefile. The tree stage
-# reads TOP_CTS_IN, so that a stage can be put in front of it. The back end runs on four threads unless
+# reads TOP_CTS_IN, so that a stage can be put in front of it. The back end runs on eight threads unless
 # TOP_BACKEND_THREADS says otherwise.
 BUILD ?= build
 T ?= $(BUILD)/top
@@ -11,7 +11,7 @@ TOP_SDC ?= constraints/srx_top.func.sdc
 TOP_SDC_FILES ?= $(TOP_SDC) constraints/srx_top.common.sdc
 TOP_SHIFT_SDC := constraints/srx_top.shift.sdc
 TOP_CTS_IN ?= $(T)/trunk.odb
-TOP_BACKEND_THREADS ?= 4
+TOP_BACKEND_THREADS ?= 8
 TOP_BACKEND_COMMON := $(FLOW_COMMON) flow/slice/corners.tcl flow/top/corners.tcl flow/top/tree_report.tcl
 
 # The slice as the top sees it: its routed views and its GDS
@@ -61,8 +61,22 @@ $(T)/route.spef: $(T)/route.odb flow/slice/extract.tcl
 	$(call run_log,$(TOP_BACKEND_ENV) IN=$(T)/route.odb SPEF=$@ $(OPENROAD) flow/slice/extract.tcl,$(T)/route_extract.log)
 $(T)/finish.hash: $(T)/route.odb $(T)/route.spef flow/top/finish.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC_FILES) FORCE
 	$(hash)
-$(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef &: $(T)/finish.hash
+$(T)/finish.odb $(T)/finish.spef &: $(T)/finish.hash
 	$(call run_log,$(TOP_BACKEND_ENV) IN=$(T)/route.odb SPEF=$(T)/route.spef $(OPENROAD) flow/top/finish.tcl,$(T)/finish.log)
+
+# ECO ON THE ROUTED DATABASE
+# Net names, slew on the nets that the resizer skipped, and the last hold misses on extracted parasitics: shift
+# mode first, then functional mode, one session each
+$(T)/eco_shift.hash: $(T)/finish.odb $(T)/finish.spef flow/top/eco.tcl $(TOP_BACKEND_COMMON) $(TOP_SHIFT_SDC) $(TOP_SDC_FILES) FORCE
+	$(hash)
+$(T)/eco_shift.odb $(T)/eco_shift.spef &: $(T)/eco_shift.hash
+	$(call run_log,$(TOP_BACKEND_ENV) SDC=$(TOP_SHIFT_SDC) MODE=shift IN=$(T)/finish.odb SPEF=$(T)/finish.spef \
+	  $(OPENROAD) flow/top/eco.tcl,$(T)/eco_shift.log)
+$(T)/eco_func.hash: $(T)/eco_shift.odb $(T)/eco_shift.spef flow/top/eco.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC_FILES) FORCE
+	$(hash)
+$(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef &: $(T)/eco_func.hash
+	$(call run_log,$(TOP_BACKEND_ENV) MODE=func IN=$(T)/eco_shift.odb SPEF=$(T)/eco_shift.spef $(OPENROAD) flow/top/eco.tcl,$(T)/eco_func.log)
+
 $(T)/final.gds: $(T)/final.def $(TOP_SLICE_GDS)
 	$(call run_log,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(T)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(T),$(T)/klayout_tech.log)
@@ -101,14 +115,15 @@ $(TOP_HANDOFF):
 	cp $< $@
 
 # STAGES
-.PHONY: top-cts top-shift-hold top-route top-finish top-gds top-views top-handoff top-backend
+.PHONY: top-cts top-shift-hold top-route top-finish top-eco top-gds top-views top-handoff top-backend
 top-cts: $(T)/cts.odb
 top-shift-hold: $(T)/shift_hold.odb
 top-route: $(T)/route.odb
-top-finish: $(T)/final.odb $(T)/final.gds
+top-finish: $(T)/finish.odb
+top-eco: $(T)/final.odb
 top-gds: $(T)/final.gds
 top-views: $(TOP_VIEWS)
 top-handoff: $(TOP_HANDOFF)
-top-backend: top-finish top-views top-handoff
+top-backend: top-gds top-views top-handoff
 
 FORCE:

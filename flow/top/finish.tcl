@@ -36,22 +36,20 @@ check_placement
 global_connect
 
 # The router's patches are lost in extraction, so the database is written first.
-write_checkpoint final
-write_def $out/final.def
-write_verilog $out/final.v
-report_stage final
+write_checkpoint finish
+report_stage finish
 
 # ROUTED TIMING
 # The kit has one set of extraction rules, so both corners read the same parasitics.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/final.spef
+write_spef $out/finish.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $out/final.spef
+  read_spef -corner $corner $out/finish.spef
 }
-report_timing_summary $out/final_timing.rpt
-report_top_tree $out/final_tree.rpt
-report_gate_enables $out/final_gate_enables.rpt
-set paths $out/final_paths.rpt
+report_timing_summary $out/finish_timing.rpt
+report_top_tree $out/finish_tree.rpt
+report_gate_enables $out/finish_gate_enables.rpt
+set paths $out/finish_paths.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 -scenes SS > $paths
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 -scenes FF >> $paths
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/finish_electrical.rpt

@@ -1,0 +1,199 @@
+source [file dirname [info script]]/corners.tcl
+set ::clock_tree_built 1
+set mode $::env(MODE)
+set stage eco_$mode
+open_top_corners $::env(IN)
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(SPEF)
+}
+set block [ord::get_db_block]
+report_timing_summary $out/${stage}_before_repair.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${stage}_electrical_before.rpt
+
+# NET NAMES
+# insert_buffer appends the same number to the buffer name and the net name that it is given, and the tree
+# stage's delay lines give both the same stem. Verilog has one namespace for nets and instances in a module,
+# so such nets are renamed before the netlist is written.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "$stage: $renamed nets renamed"
+
+# TRUNK WIRE WIDTH
+# The trunk's rule drew M4 and M5 at twice their minimum width, which the deck forbids (M4.W.3 and M5.W.3, no even
+# multiple of the minimum width). The rule keeps its double spacing there, and the trunk nets are routed again.
+set trunk_rule [$block findNonDefaultRule trunk_double]
+set narrowed 0
+if {$trunk_rule ne "NULL"} {
+  foreach name {M4 M5} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set layer_rule [$trunk_rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
+      $layer_rule setWidth [$layer getWidth]
+      incr narrowed
+    }
+  }
+}
+puts "$stage: trunk rule narrowed on $narrowed layers"
+
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# ELECTRICAL REPAIR
+# The tap broadcast nets are kept from placement on, and test_mode is constant in both modes, so the resizer
+# skipped both. Their far ends reach 2.2 ns (the clock muxes' select) and 511 ps (tap repeaters) at SS.
+set released 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr released
+  }
+}
+puts "$stage: $released kept nets released"
+set held [expr {$mode eq "shift" ? 1 : 0}]
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis $held [get_ports {scan_en test_mode}]
+
+# CLOCK PIN SLEW
+# A few flops were placed far from the tree node that clocks them (preset_write, 84 um away). The clock slew
+# limit is 60 ps at TT, where slews are about 6% below those at SS, so a pin above 55 ps at SS gets a buffer
+# beside its flop.
+set slow_pins 0
+foreach pin [all_registers -clock_pins] {
+  set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![[$flop getMaster] isBlock] && [get_property $pin slew_max] > 55.0} {
+    lassign [$flop getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [list $pin] -location [list [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]] -buffer_name clock_pin_buffer_$slow_pins -net_name clock_pin_net_$slow_pins
+    incr slow_pins
+  }
+}
+puts "$stage: $slow_pins clock pins buffered"
+
+# HOLD REPAIR
+# Each mode has its own session, because the constraints of one session cannot be replaced.
+repair_timing -hold -hold_margin 5
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Every other cell is locked while the new ones are legalized, so that only their nets are routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "$stage: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $locked] locked"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+if {$narrowed > 0} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq $trunk_rule && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "$stage: [$net getName] to be routed again"
+    }
+  }
+}
+global_route -end_incremental
+
+# DETAILED ROUTE
+# On a routed database the router can stop with DRT-1231 (a pin without an access point) on an instance that the
+# repair did not touch. The wires on that instance are then destroyed, its nets routed again globally, and the
+# detailed route started over, four times at most.
+set violations $out/${stage}_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $out/${stage}_route_$attempt.log
+  if {![catch {tee -file $route_log [list detailed_route -output_drc $violations -save_guide_updates -verbose 1 \
+      -droute_end_iter 8]} message]} {
+    break
+  }
+  set handle [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 4} {
+    error "$stage: detailed route stopped in attempt $attempt: $message"
+  }
+  global_route -start_incremental
+  foreach {match pin} $pins {
+    set inst_name [file dirname $pin]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "$stage: no instance $inst_name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "$stage: wires of [$inst getName] destroyed after attempt $attempt"
+  }
+  global_route -end_incremental
+}
+set handle [open $violations]
+set drc_count [regexp -all -line {^violation type} [read $handle]]
+close $handle
+set handle [open $out/${stage}_checks.rpt w]
+puts $handle "renamed_nets    $renamed"
+puts $handle "drc_markers     $drc_count"
+close $handle
+
+# The shift session hands its routed database and parasitics to the functional one.
+if {$mode eq "shift"} {
+  write_checkpoint $stage
+  report_stage $stage
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/$stage.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out/$stage.spef
+  }
+  report_timing_summary $out/${stage}_timing.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${stage}_electrical.rpt
+  return
+}
+
+# FILL
+set fillers {}
+foreach vt $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement
+global_connect
+
+write_checkpoint final
+write_def $out/final.def
+write_verilog $out/final.v
+report_stage final
+
+# ROUTED TIMING
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/final.spef
+}
+report_timing_summary $out/final_timing.rpt
+report_top_tree $out/final_tree.rpt
+report_gate_enables $out/final_gate_enables.rpt
+set paths $out/final_paths.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 -scenes SS > $paths
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 -scenes FF >> $paths
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final_electrical.rpt
