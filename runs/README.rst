@@ -207,3 +207,12 @@ is the placed cell area with taps, without macros.
      - 0
      - 3 (M4)
      - 6,712.9 (after the tree)
+   * - `top_signoff <top_signoff.rst>`_
+     - top, 2
+     - finish, whole sign-off run (SIGNOFF FAIL)
+     - +10.0 (sign-off, SS, func)
+     - 0
+     - -20.8 (sign-off, FF, shift); -2.7 in func
+     - 0
+     - 0 router markers; 10 in the deck (M4.W.3, M5.W.3)
+     - 6,540.8 (sign-off)

@@ -17,37 +17,44 @@ sequencer, the AHB-Lite register port, four SRAMs and the clock trunk.
 The RTL is frozen at commit dff915d. The slice, built from the frozen RTL at its final outline of 85.992 um, is
 taken through scan stitching, clock tree, routing, GDS and views, and is
 signed off: `signoff run signoff/srx_slice.toml` gave **SIGNOFF PASS**
-(`runs/slice_final.rst`). **The top is not signed off.** With its spine
-grown to 68 um it routes globally without overflow, its clock tree meets
-the gate, insertion and skew targets before routing, and detailed routing
-came down to three markers, but the finish stage, its GDS and the whole
-sign-off run of the top have not been made (`runs/top_backend.rst`).
-`signoff/pending` is empty because the top has had no whole sign-off run
-to list misses from. The project's own checks (`make checks`) are written,
-and `make checks-selftest` saw each of them fail on a bad input, on a trial
-top before routing, but they have not been run on final data of the top. The
-18-chain scan shift bench passed on the stitched, placed top with the routed
-slice netlists, and fails on a copy with one chain broken. Figures below name the run record in `runs/` that
-made them, and come from the runs recorded up to commit 9ca9f3a.
+(`runs/slice_final.rst`). **The top is not signed off.** It is routed
+without a router marker, filled, streamed to GDS with the slices' layouts,
+and its views and hand-off are written. The whole sign-off run of the top
+in both modes ended in SIGNOFF FAIL (`runs/top_signoff.rst`), and every
+failing check is listed in `signoff/pending`. Most misses have one cause:
+587 nets of the tree's delay lines carry the name of their buffer, so the
+netlist cannot be read and 576 nets lose their parasitics. The others are
+slew on two nets the resizer skipped, hold misses of up to 20.8 ps in
+shift mode, clock slew at two flops and ten width markers on the trunk.
+An ECO stage on the routed database (`flow/top/eco.tcl`) addresses each of
+them. Its shift-mode session was still in detailed routing when these
+figures were written, so no layout from it has been signed off. The
+project's own checks (`make checks`) are written, and `make
+checks-selftest` saw each of them fail on a bad input, on a trial top
+before routing, but they have not been run on final data of the top. The
+18-chain scan shift bench passed on the stitched, placed top with the
+routed slice netlists, and fails on a copy with one chain broken. Figures
+below name the run record in `runs/` that made them, and come from the
+runs recorded up to commit COMMIT_PLACEHOLDER.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | PASS, +9.5 ps setup (SS), +12.9 ps hold (FF) | `slice_final` |
-| top sign-off | SIGNOFF PASS | not run | `top_backend` |
-| top global route | no overflow | 0 overflow, -1.1 ps setup (SS) after repair | `top_backend` |
-| top detailed route | no DRC marker | 3 markers (M4 `Rect Only`) from the fifth pass on, run stopped in pass 21 | `top_backend` |
-| regional gate outputs | at most 260 ps, within 25 ps | 242.9 ps, 1.6 ps (SS); 148.2 ps, 1.7 ps (FF), after the tree | `top_backend` |
-| clk_dsp insertion and skew across levels | 595 ps, 100 ps | 541.0 ps, 50.7 ps (SS) after the tree; 575.5 ps, 86.5 ps on global routes | `top_backend` |
+| top sign-off | SIGNOFF PASS | FAIL: 13 checks failed, all in `signoff/pending`; setup met (+10.0 ps SS), hold -20.8 ps (FF, shift) | `top_signoff` |
+| top global route | no overflow | 0 overflow, +3.5 ps setup (SS) after repair | `top_signoff` |
+| top detailed route | no DRC marker | 0 router markers; the deck finds 10 width markers on the trunk (M4.W.3, M5.W.3) | `top_signoff` |
+| regional gate outputs | at most 260 ps, within 25 ps | 237.4 ps, 1.9 ps (SS) on global routes | `top_signoff` |
+| clk_dsp insertion and skew across levels | 595 ps, 100 ps | 560.5 ps, 74.0 ps (SS) on global routes; not read on extracted routes (delay lines unannotated) | `top_signoff` |
 | clk_adc skew | 80 ps | 10.8 ps (SS) in the routed slice | `slice_final` |
-| clock-gate enables | met at SS and FF | met in the slice; top not routed | `slice_final` |
-| SLVT share | at most 25% of cells | 15.4% (slice, routed), 14.6% (top, after the tree) | `slice_final`, `top_backend` |
+| clock-gate enables | met at SS and FF | met in the slice; top not read on routed data | `slice_final` |
+| SLVT share | at most 25% of cells | 15.4% (slice, routed), 15.5% (top, finished) | `slice_final`, `top_signoff` |
 | slice utilization | 58% | 57.0% routed | `slice_final` |
 | channels between slices | at most 12 um | 11.976 um | floorplan check |
 | outline | about 2 to 1 | 423.984 x 249.984 um, 1.70 to 1 | `top_global_route` |
 | static IR drop | 1% slice, 2% top, 3% summed | 0.28% (slice); top not measured | `slice_final` |
 | FEC symbols per cycle | at least 16 | 16 | bench run `workload` |
-| mutants, coverage | 85% / 70%, 90% | 27 of 30 and 17 of 20 (top); 98.5% lines, 96.5% branches (top) | bench |
-| cells | 22,000 a slice, 16,000 top (estimates) | 22,617 a slice and 32,363 top at first synthesis (stock script); 28,082 a slice and 33,642 top in our synthesis; 46,003 top after the tree | `first_synthesis`, `slice_final`, `top_backend` |
+| mutants, coverage | 85% / 70%, 90% | 90.0% of all and of control mutants (top); 98.5% lines, 96.5% branches (top) | `top_signoff` |
+| cells | 22,000 a slice, 16,000 top (estimates) | 22,617 a slice and 32,363 top at first synthesis (stock script); 28,082 a slice and 33,642 top in our synthesis; 47,265 top routed | `first_synthesis`, `slice_final`, `top_signoff` |
 
 `TAPS` is 2: the first synthesis with the stock script counted 22,617 cells
 a slice at 2, 31,219 at 3 and 40,325 at 4 (`runs/first_synthesis.rst`). The
@@ -63,18 +70,20 @@ reason from a report, a review or a failing test.
 
 ### Open
 
-- Top: the finish stage (fill, extraction), GDS, views and hand-off, the
-  whole sign-off run in both modes and its pending list, the 18-chain scan
-  shift bench on the final netlists and the project's own checks on them
-  (flat timing, insertion and skew over both levels, gate latency and
-  spread, clock-gate enables, summed IR drop). `make signoff` runs all of
-  them but has not been run to the end. Detailed routing came down to three
-  `Rect Only` markers on M4 that the router did not remove, and was stopped
-  before it wrote its database, so the route stage must run again (now cut
-  at 20 passes).
-- The clock tree's margins shrink on global routes (575.5 ps against 595 ps,
-  86.5 ps of skew against 100 ps); a rebalance on routed parasitics is not
-  written.
+- Top sign-off: the thirteen failing checks in `signoff/pending`. The ECO
+  stage that addresses them (net names, slew, clock-pin slew, hold in each
+  mode, the trunk's wire width) must finish both sessions, and then the
+  views, the GDS and a second whole sign-off run with `--record` follow.
+  Its detailed route stopped twice with DRT-1231 on an SE pin that the ECO
+  did not touch; the stage now routes such an instance's nets again, up to
+  four times, and that attempt had not ended at the time of writing.
+- The project's own checks (flat timing, insertion and skew over both
+  levels, gate latency and spread, clock-gate enables, summed IR drop) and
+  the 18-chain scan shift bench have not been run on the final netlists.
+  `make signoff` runs all of them but has not been run to the end.
+- The tree's insertion and skew after routing are not known: the delay
+  lines' nets had no parasitics in our extraction either. On global routes
+  they were 560.5 ps and 74.0 ps against 595 ps and 100 ps.
 - The outline is 1.70 to 1 against about 2 to 1, because only the spine grew
   (from 40 to 68 um) to carry the merged gradient reduction
   (`runs/top_global_route.rst`). The floorplan check of the top fails on it.
@@ -112,7 +121,7 @@ make signoff                # both levels to GDS and hand-off views, the sign-of
                             # the scan shift benches and the project's own checks
 make slice-backend          # slice: synthesis to GDS, views and its scan shift bench
 make slice-handoff          # slice: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC in build/slice/handoff
-make top-backend            # top: synthesis to GDS, views and hand-off in build/top/handoff
+make top-backend            # top: synthesis to GDS (with the ECO stage), views and hand-off in build/top/handoff
 make checks                 # own checks on the final databases (flat timing, clocks, SLVT, IR, ...)
 make checks-selftest        # each own check on a bad input, where it must fail
 make top-scan-sim           # shift through all 18 chains of both levels' final netlists
@@ -120,5 +129,5 @@ bash .ci/run                # the test command: model tests, bench and mutants, 
                             # flow through global placement, early sign-off, floorplan check
 ```
 
-Build products go to `build/`, which is never committed. The back ends run
-on four threads each.
+Build products go to `build/`, which is never committed. The slice's back
+end runs on four threads and the top's on eight.
