@@ -114,11 +114,23 @@ electrical repair added 65 buffers on 59 nets, the clock-pin step 2
 buffers and the hold repair 8.
 
 Its detailed route stopped twice with DRT-1231 (no access point on the SE
-pin of ``u_gradient_reduce.e6_grad_south[518]``, an instance the ECO did
-not touch and that has no new neighbour in its row) in the third pass. The
-stage now destroys the wires on such an instance and routes again, up to
-four times. The second attempt started from 15,406 markers, close to a
-route from scratch, and was still running when this record was written.
+pin of ``u_gradient_reduce.e6_grad_south[518]``, an instance with no new
+neighbour in its row) in the third pass. The stage then destroyed the wires
+on that instance and routed again; that attempt started from 15,406 markers,
+close to a route from scratch, and stopped at its eighth pass with 288
+markers left. It also showed what the unannotated nets had hidden. With the
+renamed nets extracted again, the finished layout reads -99.9 ps of hold at
+FF in shift mode (TNS -5.7 ns), against -20.8 ps in the sign-off run. On
+the rerouted layout the worst paths end at the east slices' ``adc_data``
+inputs: in shift mode their ``clk_adc`` comes through four scan-clock spine
+buffers and a band buffer and reaches ``u_slice3`` at 424 ps at FF, while
+the inputs' reference flop sees 289 ps.
+
+The stage now extracts the renamed nets again before it repairs, leaves the
+``scan_en`` tree (repaired in the route stage, and the net of the failing
+pin) to itself, and runs up to twelve passes. Its third run found 155 hold
+endpoints in shift mode and added 704 hold buffers, and was in detailed
+routing when this record was written.
 
 Not done in this run: the func session of the ECO stage, the views and
 GDS of its layout, a second whole sign-off run, the project's own checks

@@ -24,6 +24,16 @@ foreach net [$block getNets] {
 }
 puts "$stage: $renamed nets renamed"
 
+# The parasitics of the renamed nets were lost when the parasitics file was read, so they are extracted again.
+if {$renamed > 0} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/${stage}_renamed.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out/${stage}_renamed.spef
+  }
+  report_timing_summary $out/${stage}_renamed.rpt
+}
+
 # TRUNK WIRE WIDTH
 # The trunk's rule drew M4 and M5 at twice their minimum width, which the deck forbids (M4.W.3 and M5.W.3, no even
 # multiple of the minimum width). The rule keeps its double spacing there, and the trunk nets are routed again.
@@ -50,7 +60,8 @@ global_route -start_incremental
 
 # ELECTRICAL REPAIR
 # The tap broadcast nets are kept from placement on, and test_mode is constant in both modes, so the resizer
-# skipped both. Their far ends reach 2.2 ns (the clock muxes' select) and 511 ps (tap repeaters) at SS.
+# skipped both. Their far ends reach 2.2 ns (the clock muxes' select) and 511 ps (tap repeaters) at SS. The
+# scan_en tree was repaired in the route stage and is left as it is.
 set released 0
 foreach net [$block getNets] {
   if {[$net isDoNotTouch]} {
@@ -60,9 +71,9 @@ foreach net [$block getNets] {
 }
 puts "$stage: $released kept nets released"
 set held [expr {$mode eq "shift" ? 1 : 0}]
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis $held [get_ports {scan_en test_mode}]
+set_case_analysis $held [get_ports test_mode]
 
 # CLOCK PIN SLEW
 # A few flops were placed far from the tree node that clocks them (preset_write, 84 um away). The clock slew
@@ -119,7 +130,7 @@ set violations $out/${stage}_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   set route_log $out/${stage}_route_$attempt.log
   if {![catch {tee -file $route_log [list detailed_route -output_drc $violations -save_guide_updates -verbose 1 \
-      -droute_end_iter 8]} message]} {
+      -droute_end_iter 12]} message]} {
     break
   }
   set handle [open $route_log]
@@ -167,7 +178,7 @@ if {$mode eq "shift"} {
   }
   report_timing_summary $out/${stage}_timing.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${stage}_electrical.rpt
-  return
+  exit
 }
 
 # FILL

@@ -25,7 +25,7 @@ failing check is listed in `signoff/pending`. Most misses have one cause:
 587 nets of the tree's delay lines carry the name of their buffer, so the
 netlist cannot be read and 576 nets lose their parasitics. The others are
 slew on two nets the resizer skipped, hold misses of up to 20.8 ps in
-shift mode, clock slew at two flops and ten width markers on the trunk.
+shift mode (-99.9 ps in our own read once the nets are annotated), clock slew at two flops and ten width markers on the trunk.
 An ECO stage on the routed database (`flow/top/eco.tcl`) addresses each of
 them. Its shift-mode session was still in detailed routing when these
 figures were written, so no layout from it has been signed off. The
@@ -74,9 +74,11 @@ reason from a report, a review or a failing test.
   stage that addresses them (net names, slew, clock-pin slew, hold in each
   mode, the trunk's wire width) must finish both sessions, and then the
   views, the GDS and a second whole sign-off run with `--record` follow.
-  Its detailed route stopped twice with DRT-1231 on an SE pin that the ECO
-  did not touch; the stage now routes such an instance's nets again, up to
-  four times, and that attempt had not ended at the time of writing.
+  Its detailed route stopped twice with DRT-1231 on an SE pin, and a retry
+  from nearly unrouted wires ended with 288 markers. With the renamed nets
+  annotated, shift-mode hold reads -99.9 ps at FF (the scan clock reaches
+  the east slices late); the stage's third run added 704 hold buffers for
+  it and had not finished at the time of writing.
 - The project's own checks (flat timing, insertion and skew over both
   levels, gate latency and spread, clock-gate enables, summed IR drop) and
   the 18-chain scan shift bench have not been run on the final netlists.
