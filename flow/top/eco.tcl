@@ -92,6 +92,13 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "$stage: $slow_pins clock pins buffered"
 
+# SETUP REPAIR
+# With the delay lines annotated, the finished layout misses setup by 4.4 ps at SS in func mode (acc[458]).
+# As in the finish stage, only threshold voltages change.
+if {$mode eq "func"} {
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin 10 -skip_last_gasp
+}
+
 # HOLD REPAIR
 # Each mode has its own session, because the constraints of one session cannot be replaced.
 repair_timing -hold -hold_margin 5
