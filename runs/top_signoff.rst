@@ -126,6 +126,21 @@ inputs: in shift mode their ``clk_adc`` comes through four scan-clock spine
 buffers and a band buffer and reaches ``u_slice3`` at 424 ps at FF, while
 the inputs' reference flop sees 289 ps.
 
+A session of its own, with the stage's renaming and extraction commands and
+the func constraints, read the finished layout so:
+
+.. code-block:: text
+
+   SS  setup_wns_ps    -4.4  setup_tns_ps    -17.9  hold_wns_ps     8.7  hold_tns_ps      0.0
+   FF  setup_wns_ps   133.7  setup_tns_ps      0.0  hold_wns_ps     0.4  hold_tns_ps      0.0
+   clk_dsp both levels FF  insertion  284.1 to  333.6  skew   49.5  (limits 595, 100)
+   clk_dsp both levels SS  insertion  439.7 to  509.0  skew   69.3  (limits 595, 100)
+   gates SS  latest  211.7 (limit 260)  spread   4.1 (limit 25)
+
+Every clock-gate enable had slack at SS and FF (at least 34.1 ps). The
+setup miss is on ``acc[458]`` and four neighbours, so the func session now
+swaps threshold voltages for setup before it repairs hold.
+
 The stage now extracts the renamed nets again before it repairs, leaves the
 ``scan_en`` tree (repaired in the route stage, and the net of the failing
 pin) to itself, and runs up to twelve passes. Its third run found 155 hold

@@ -44,9 +44,9 @@ runs recorded up to commit 9056d8f.
 | top global route | no overflow | 0 overflow, +3.5 ps setup (SS) after repair | `top_signoff` |
 | top detailed route | no DRC marker | 0 router markers; the deck finds 10 width markers on the trunk (M4.W.3, M5.W.3) | `top_signoff` |
 | regional gate outputs | at most 260 ps, within 25 ps | 237.4 ps, 1.9 ps (SS) on global routes | `top_signoff` |
-| clk_dsp insertion and skew across levels | 595 ps, 100 ps | 560.5 ps, 74.0 ps (SS) on global routes; not read on extracted routes (delay lines unannotated) | `top_signoff` |
+| clk_dsp insertion and skew across levels | 595 ps, 100 ps | 509.0 ps, 69.3 ps (SS) on the finished layout, read with the renamed nets extracted again; 560.5 ps, 74.0 ps on global routes | `top_signoff` |
 | clk_adc skew | 80 ps | 10.8 ps (SS) in the routed slice | `slice_final` |
-| clock-gate enables | met at SS and FF | met in the slice; top not read on routed data | `slice_final` |
+| clock-gate enables | met at SS and FF | met in the slice; met on the finished top (at least 34.1 ps) | `slice_final`, `top_signoff` |
 | SLVT share | at most 25% of cells | 15.4% (slice, routed), 15.5% (top, finished) | `slice_final`, `top_signoff` |
 | slice utilization | 58% | 57.0% routed | `slice_final` |
 | channels between slices | at most 12 um | 11.976 um | floorplan check |
@@ -83,9 +83,9 @@ reason from a report, a review or a failing test.
   levels, gate latency and spread, clock-gate enables, summed IR drop) and
   the 18-chain scan shift bench have not been run on the final netlists.
   `make signoff` runs all of them but has not been run to the end.
-- The tree's insertion and skew after routing are not known: the delay
-  lines' nets had no parasitics in our extraction either. On global routes
-  they were 560.5 ps and 74.0 ps against 595 ps and 100 ps.
+- Func setup on the finished layout is -4.4 ps at SS once the delay lines
+  are annotated; the ECO stage's func session swaps threshold voltages for
+  it.
 - The outline is 1.70 to 1 against about 2 to 1, because only the spine grew
   (from 40 to 68 um) to carry the merged gradient reduction
   (`runs/top_global_route.rst`). The floorplan check of the top fails on it.
