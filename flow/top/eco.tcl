@@ -127,7 +127,18 @@ if {$narrowed > 0} {
     }
   }
 }
-global_route -end_incremental
+# As in the route stage, overflow is counted here rather than left to the router's own iterations, which ran for
+# over twenty minutes on one thread after 704 hold buffers.
+set congestion $out/${stage}_congestion.rpt
+file delete -force $congestion
+global_route -end_incremental -allow_congestion -congestion_iterations 20 -congestion_report_file $congestion
+set overflow 0
+if {[file exists $congestion]} {
+  set handle [open $congestion]
+  set overflow [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+puts "$stage: $overflow overflow markers after the incremental global route"
 
 # DETAILED ROUTE
 # On a routed database the router can stop with DRT-1231 (a pin without an access point) on an instance that the
@@ -164,13 +175,14 @@ for {set attempt 1} {1} {incr attempt} {
     }
     puts "$stage: wires of [$inst getName] destroyed after attempt $attempt"
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 }
 set handle [open $violations]
 set drc_count [regexp -all -line {^violation type} [read $handle]]
 close $handle
 set handle [open $out/${stage}_checks.rpt w]
 puts $handle "renamed_nets    $renamed"
+puts $handle "overflow        $overflow"
 puts $handle "drc_markers     $drc_count"
 close $handle
 
