@@ -144,9 +144,19 @@ swaps threshold voltages for setup before it repairs hold.
 The stage now extracts the renamed nets again before it repairs, leaves the
 ``scan_en`` tree (repaired in the route stage, and the net of the failing
 pin) to itself, and runs up to twelve passes. Its third run found 155 hold
-endpoints in shift mode and added 704 hold buffers, and was in detailed
-routing when this record was written.
+endpoints in shift mode and added 704 hold buffers. The incremental global
+route then ran for over twenty minutes on one thread and was stopped; with
+-allow_congestion and 20 congestion iterations it ended with no overflow
+in a few minutes. The detailed route that followed read 118 degenerate
+guides ("Error2: bp.y() >= ep.y()"), reported 2,042,567 markers after its
+first pass (13.7 minutes), and crashed (checkConnectivity break on
+``fec_data[8]``, then a segmentation fault). No database of the ECO stage
+exists, and the cause of the broken guides is not known: the earlier runs
+of the stage, with 75 new cells and without the second extraction, had
+read their guides cleanly as far as their logs go.
 
-Not done in this run: the func session of the ECO stage, the views and
+Not done in this run: a completed ECO stage in either mode, the views and
 GDS of its layout, a second whole sign-off run, the project's own checks
-and the 18-chain scan bench on final data.
+and the 18-chain scan bench on final data. The 704 hold buffers stand in
+for a scan-clock path to the slices' ``clk_adc`` that is balanced against
+the top's trees in shift mode; that belongs in the tree stage.

@@ -71,14 +71,16 @@ reason from a report, a review or a failing test.
 ### Open
 
 - Top sign-off: the thirteen failing checks in `signoff/pending`. The ECO
-  stage that addresses them (net names, slew, clock-pin slew, hold in each
-  mode, the trunk's wire width) must finish both sessions, and then the
-  views, the GDS and a second whole sign-off run with `--record` follow.
-  Its detailed route stopped twice with DRT-1231 on an SE pin, and a retry
-  from nearly unrouted wires ended with 288 markers. With the renamed nets
-  annotated, shift-mode hold reads -99.9 ps at FF (the scan clock reaches
-  the east slices late); the stage's third run added 704 hold buffers for
-  it and had not finished at the time of writing.
+  stage that addresses them (net names, slew, clock-pin slew, Vt swap for
+  setup, hold in each mode, the trunk's wire width) has not yet finished a
+  session. Its detailed route stopped twice with DRT-1231 on an SE pin, a
+  retry from nearly unrouted wires ended with 288 markers, and the last
+  run, with 704 hold buffers for shift mode, crashed in its first pass on
+  degenerate guides from the incremental global route. With the renamed
+  nets annotated, shift-mode hold reads -99.9 ps at FF because the scan
+  clock reaches the east slices' `clk_adc` about 135 ps after the top's
+  mean; balancing that path in the tree stage would replace most of those
+  buffers.
 - The project's own checks (flat timing, insertion and skew over both
   levels, gate latency and spread, clock-gate enables, summed IR drop) and
   the 18-chain scan shift bench have not been run on the final netlists.
