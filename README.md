@@ -35,7 +35,7 @@ before routing, but they have not been run on final data of the top. The
 18-chain scan shift bench passed on the stitched, placed top with the
 routed slice netlists, and fails on a copy with one chain broken. Figures
 below name the run record in `runs/` that made them, and come from the
-runs recorded up to commit 9056d8f.
+runs recorded up to commit 4de7435.
 
 | target | limit | measured | run |
 |---|---|---|---|
