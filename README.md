@@ -18,17 +18,18 @@ The RTL is frozen at commit dff915d. The slice, built from the frozen RTL at its
 taken through scan stitching, clock tree, routing, GDS and views, and is
 signed off: `signoff run signoff/srx_slice.toml` gave **SIGNOFF PASS**
 (`runs/slice_final.rst`). **The top is not signed off.** It is routed
-without a router marker, filled, streamed to GDS with the slices' layouts,
-and its views and hand-off are written. The whole sign-off run of the top
+without a router marker and filled, and that layout was streamed to GDS
+with the slices' layouts and given views and hand-off. The whole sign-off run of the top
 in both modes ended in SIGNOFF FAIL (`runs/top_signoff.rst`), and every
 failing check is listed in `signoff/pending`. Most misses have one cause:
 587 nets of the tree's delay lines carry the name of their buffer, so the
 netlist cannot be read and 576 nets lose their parasitics. The others are
 slew on two nets the resizer skipped, hold misses of up to 20.8 ps in
-shift mode (-99.9 ps in our own read once the nets are annotated), clock slew at two flops and ten width markers on the trunk.
-An ECO stage on the routed database (`flow/top/eco.tcl`) addresses each of
-them. Its shift-mode session was still in detailed routing when these
-figures were written, so no layout from it has been signed off. The
+shift mode (-99.9 ps in our own read once the nets are annotated), clock
+slew at two flops and ten width markers on the trunk. An ECO stage on the
+routed database (`flow/top/eco.tcl`), which now stands between the finish
+stage and the GDS, addresses each of them, but none of its runs has yet
+written a database, so `make top-backend` does not reach GDS today. The
 project's own checks (`make checks`) are written, and `make
 checks-selftest` saw each of them fail on a bad input, on a trial top
 before routing, but they have not been run on final data of the top. The
