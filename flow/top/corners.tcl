@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../slice/corners.tcl
 source [file dirname [info script]]/tree_report.tcl
+source [file dirname [info script]]/tree_build.tcl
 
 # The top's sessions also read the SRAM, whose one typical view serves both corners, and the slice's view of
 # each corner.

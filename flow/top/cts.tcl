@@ -3,57 +3,6 @@ open_top_corners $::env(IN)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc find_inst {pattern} {
-  set found [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] $pattern]
-  if {[llength $found] != 1} {
-    error "expected one instance $pattern, found [llength $found]"
-  }
-  return [[ord::get_db_block] findInst [lindex $found 0]]
-}
-proc location {iterm} {
-  lassign [$iterm getAvgXY] ok x y
-  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
-}
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# A point at a given length along the path that runs first in x, then in y
-proc along_path {from to length} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set run [expr {abs($x1 - $x0)}]
-  if {$length <= $run} {
-    return [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $length}] $y0]
-  }
-  return [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * min($length - $run, abs($y1 - $y0))}]]
-}
-
-# Buffers in series in front of load pins, spread evenly from one point to the other, the last one at the
-# loads. Returns the input pin of the first.
-proc insert_chain {loads count cell from to name} {
-  set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-  for {set stage $count} {$stage >= 1} {incr stage -1} {
-    set point [along_path $from $to [expr {$length * $stage / double($count)}]]
-    insert_buffer -buffer_cell $cell -load_pins $loads -location $point -buffer_name ${name}_$stage -net_name ${name}_$stage
-    set net [get_nets -of_objects [lindex $loads 0]]
-    set loads [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]] \
-      -filter "direction == input"]
-  }
-  return $loads
-}
-
-# Mean of the midpoint latencies (ps) of some pins at one corner
-proc mean_latency {pins corner} {
-  sta::worst_slack_cmd max
-  set total 0.0
-  foreach pin $pins {
-    set sides [dict get [pin_arrivals $pin] $corner]
-    set total [expr {$total + ([dict get $sides min] + [dict get $sides max]) / 2.0}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
 # PORT BUFFERS
 # An input that meets logic, an SRAM or a slice pin gets a buffer at its pin, and so does an output driven
 # by logic. The sample inputs' buffers stand in the die-edge band beside their slice's clk_adc mux.
@@ -102,11 +51,18 @@ foreach bterm [$block getBTerms] {
 global_connect
 
 # SCAN CLOCK
-# In shift mode scan_clk reaches every test mux through one gate near the west port, whose net spans the die.
-# A line of buffers runs along the spine past the columns, and each column's buffer drives a buffer beside
-# each of its two clk_adc muxes across the slices.
+# In shift mode scan_clk reaches every test mux through one gate near the west port. The clk_dsp and clk_fab
+# muxes stand beside it; the eight clk_adc muxes stand in the die-edge bands, two in each slice column. A line
+# of SLVT buffers, one in each column, runs along the spine, and its buffer at each column drives the spine
+# further east and a line of two buffers across to each of the column's two muxes. The latest mux is then
+# reached well before the slices' clk_dsp pins, and the shift stage delays each mux to its slice's clk_dsp pin.
+# Buffers 50 um apart took 30 ps a stage at SS, of which the wire was little, so the spine's are about 100 um
+# apart. The lines are clock nets with the trunk's rule, so that they are routed on the clock layers as the
+# tree's estimate assumes.
 set scan_gate [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
 set scan_net [[$scan_gate findITerm Y] getNet]
+set scan_buffer BUFx12f_ASAP7_75t_SL
+$scan_gate swapMaster [[ord::get_db] findMaster [regsub {x[0-9]+_ASAP7_75t_(L|R|SL)$} [[$scan_gate getMaster] getName] x6_ASAP7_75t_SL]]
 set spine_y [lindex [location [[find_inst trunk_4*] findITerm Y]] 1]
 set columns [dict create]
 foreach iterm [$scan_net getITerms] {
@@ -119,17 +75,32 @@ foreach iterm [$scan_net getITerms] {
   }
 }
 set column_xs [lsort -integer [dict keys $columns]]
-set remaining [concat {*}[lmap x $column_xs {dict get $columns $x}]]
-foreach x $column_xs {
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [lmap pin $remaining {get_pins $pin}] \
-    -location [list $x $spine_y] -buffer_name scan_clock_spine -net_name scan_clock_spine
+set west_xs [concat [list [lindex [location [$scan_gate findITerm Y]] 0]] [lrange $column_xs 0 end-1]]
+set downstream {}
+foreach x [lreverse $column_xs] west_x [lreverse $west_xs] {
+  set loads $downstream
   foreach pin [dict get $columns $x] {
     set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $pin] -location [location $iterm] \
-      -buffer_name scan_clock_band -net_name scan_clock_band
+    set to [location $iterm]
+    set count [expr {max(1, int(ceil(abs([lindex $to 1] - $spine_y) / 80.0)))}]
+    lappend loads {*}[insert_chain [list [get_pins $pin]] $count $scan_buffer [list $x $spine_y] $to \
+      scan_clock_[regsub -all {\W} [file dirname $pin] _]]
   }
-  set remaining [lrange $remaining [llength [dict get $columns $x]] end]
+  set count [expr {max(1, round(($x - $west_x) / 100.0))}]
+  set downstream [insert_chain $loads $count $scan_buffer [list $west_x $spine_y] [list $x $spine_y] scan_clock_spine_$x]
 }
+set scan_lines 0
+foreach inst [$block getInsts] {
+  if {[string match scan_clock_* [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    $net setSigType CLOCK
+    assign_ndr -ndr trunk_double -net [$net getName]
+    incr scan_lines
+  }
+}
+[[$scan_gate findITerm Y] getNet] setSigType CLOCK
+assign_ndr -ndr trunk_double -net [[[$scan_gate findITerm Y] getNet] getName]
+puts "scan clock: [llength $column_xs] columns, [llength [concat {*}[dict values $columns]]] muxes, $scan_lines line buffers"
 
 # FREE ROOT AT THE CENTRE
 # The ungated top flops take their clock from the centre node, like the gates, so that they share the trunk
@@ -357,48 +328,6 @@ foreach corner {SS FF} {
   lassign [slice_tree_range $corner] early late
   dict set slice_tree $corner [expr {($early + $late) / 2.0}]
 }
-proc unit_latency {unit} {
-  lassign $unit name pins offset
-  return [expr {[mean_latency $pins SS] + $offset}]
-}
-
-# Each unit is {name pins offset loads goal}: the mean latency of its pins plus the offset is brought up to
-# the goal by lines of buffers in front of the loads. The buffers are SLVT like the trees, so that a unit
-# balanced at SS stays balanced at FF. The first pass counts 20 ps a buffer, more than one adds at SS, so
-# that no unit passes its goal. The later passes count what the first one measured, and the last rounds to
-# the nearest buffer.
-proc balance {units label} {
-  set step 20.0
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    set added 0
-    set moved 0.0
-    set padded {}
-    set latencies [lmap unit $units {unit_latency $unit}]
-    foreach unit $units latency $latencies {
-      lassign $unit name pins offset loads goal
-      set count [expr {int(($goal - $latency) / $step + ($pass == 3 ? 0.5 : 0.0))}]
-      if {$count < 1} {
-        continue
-      }
-      set load [lindex $loads 0]
-      set at [location [[[ord::get_db_block] findInst [file dirname $load]] findITerm [file tail $load]]]
-      insert_chain [lmap pin $loads {get_pins $pin}] $count BUFx4f_ASAP7_75t_SL $at $at \
-        ${label}_${pass}_[regsub -all {\W} $name _]
-      incr added $count
-      lappend padded [list $unit $latency]
-    }
-    estimate_parasitics -placement
-    foreach entry $padded {
-      lassign $entry unit latency
-      set moved [expr {$moved + [unit_latency $unit] - $latency}]
-    }
-    if {$added > 0} {
-      set step [expr {$moved / $added}]
-    }
-    puts [format "%s pass %d: %d buffers, %.1f ps each" $label $pass $added $step]
-  }
-}
-
 set units {}
 foreach entry $feeds {
   lassign $entry group kind feed
@@ -506,12 +435,28 @@ report_timing_summary $out/cts_before_repair.rpt
 write_checkpoint cts_balanced
 
 # REPAIR
-# scan_en is left free for the electrical repair, so that the enable gets its buffers, and held low for timing
-# repair, as in functional mode. The scan flop's hold check on SI has an arc without a condition, so the
-# paths from QN to SI are repaired here as well.
-unset_case_analysis [get_ports scan_en]
+# scan_en and test_mode are left free for the electrical repair, so that both get their buffers (the clock
+# muxes' select would otherwise stay one INVx1 across the die), and held low for timing repair, as in
+# functional mode. The tap broadcast nets, kept from repair since placement, are released for the electrical
+# repair alone, whose buffers and sizes for their far pins they then keep. The scan flop's hold check on SI
+# has an arc without a condition, so the paths from QN to SI are repaired here as well.
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend kept_nets [$net getName]
+  }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach name $kept_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
+puts "electrical repair: [llength $kept_nets] kept nets released and kept again"
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_timing -hold -hold_margin 15
 detailed_placement

@@ -100,7 +100,11 @@ if {$mode eq "func"} {
 }
 
 # HOLD REPAIR
-# Each mode has its own session, because the constraints of one session cannot be replaced.
+# Each mode has its own session, because the constraints of one session cannot be replaced. In shift mode SE is
+# held at the flops and left free at the clock gates, so that the registers behind them are timed.
+if {$mode eq "shift"} {
+  hold_scan_enable_at_flops
+}
 repair_timing -hold -hold_margin 5
 
 # PLACEMENT OF NEW AND RESIZED CELLS

@@ -114,8 +114,9 @@ foreach gate $gates {
   lappend branch_roots [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]]
 }
 
-# Double width and spacing on the trunk nets
-create_ndr -name trunk_double -width {M4:M5 0.048 M6:M7 0.064} -spacing {M4:M5 0.048 M6:M7 0.064}
+# Double spacing on the trunk nets, at the minimum width: the deck forbids wires at an even multiple of a layer's
+# minimum width (M4.W.3 to M7.W.3), and twice the width on M4 and M5 broke it at sign-off.
+create_ndr -name trunk_double -width {M4:M5 0.024 M6:M7 0.032} -spacing {M4:M5 0.048 M6:M7 0.064}
 assign_ndr -ndr trunk_double -net clk_dsp_trunk
 foreach buffer $trunk_buffers {
   assign_ndr -ndr trunk_double -net [[[[$block findInst $buffer] findITerm Y] getNet] getName]
