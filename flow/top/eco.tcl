@@ -105,6 +105,76 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
   hold_scan_enable_at_flops
 }
+
+# SCAN CLOCK AT THE SLICES
+# The shift stage matched each slice's clk_adc pin to its clk_dsp pin on placement estimates. On extracted routes
+# the trunk's path came out faster and the clk_adc lines slower, so that clk_adc reached the slices 4 to 50 ps after
+# clk_dsp (mean of SS and FF), and 187 adc_data inputs missed hold. Each slice's delay line in front of its mux
+# loses as many buffers as its difference holds, at the line's own delay a buffer, or gains them where clk_adc is
+# early. A removed buffer's loads move to its input net, whose wires are routed again.
+set pads_removed 0
+proc remove_pad {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set output [$inst findITerm Y]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [$output getNet]
+  foreach iterm [$out_net getITerms] {
+    if {$iterm ne $output} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  if {[$in_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$in_net getWire]
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+proc mean_over_corners {pin} {
+  return [expr {([mean_latency [list $pin] SS] + [mean_latency [list $pin] FF]) / 2.0}]
+}
+if {$mode eq "shift"} {
+  set report [open $out/${stage}_scan_clock.rpt w]
+  for {set index 0} {$index < 8} {incr index} {
+    set pads {}
+    foreach inst [$block getInsts] {
+      if {[string match scan_delay_*_slice${index}_adc_* [$inst getName]]} {
+        lappend pads [$inst getName]
+      }
+    }
+    set pads [lsort $pads]
+    set difference [expr {[mean_over_corners u_slice$index/clk_adc] - [mean_over_corners u_slice$index/clk_dsp]}]
+    set step 0.0
+    foreach pad $pads {
+      set step [expr {$step + ([mean_over_corners $pad/Y] - [mean_over_corners $pad/A]) / [llength $pads]}]
+    }
+    if {$step <= 0.0} {
+      set step 9.0
+    }
+    set count [expr {round($difference / $step)}]
+    if {$count > 0} {
+      set count [expr {min($count, [llength $pads])}]
+      foreach pad [lrange $pads 0 [expr {$count - 1}]] {
+        remove_pad $pad
+        incr pads_removed
+      }
+    } elseif {$count < 0} {
+      set mux [[[[$block findInst u_slice$index] findITerm clk_adc] getNet] getFirstOutput] getInst]
+      foreach iterm [$mux getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getFirstOutput] ne "NULL" &&
+            [string match scan_* [[[[$iterm getNet] getFirstOutput] getInst] getName]]} {
+          insert_chain [list [get_pins [pin_name $iterm]]] [expr {-$count}] BUFx4f_ASAP7_75t_SL [location $iterm] \
+            [location $iterm] scan_trim_slice$index
+        }
+      }
+    }
+    puts $report [format "u_slice%d  clk_adc - clk_dsp %6.1f ps (mean of SS and FF), %d buffers of %.1f ps, %+d" \
+      $index $difference [llength $pads] $step [expr {-$count}]]
+  }
+  close $report
+  puts "$stage: $pads_removed scan clock delay buffers removed"
+}
 repair_timing -hold -hold_margin 5
 
 # PLACEMENT OF NEW AND RESIZED CELLS
@@ -117,7 +187,14 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-puts "$stage: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $locked] locked"
+set changed $pads_removed
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+puts "$stage: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $locked] locked, $changed changed"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -148,8 +225,13 @@ puts "$stage: $overflow overflow markers after the incremental global route"
 # On a routed database the router can stop with DRT-1231 (a pin without an access point) on an instance that the
 # repair did not touch. The wires on that instance are then destroyed, its nets routed again globally, and the
 # detailed route started over, four times at most.
+# A session that changed no cell and no rule keeps the routes as they are.
 set violations $out/${stage}_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
+if {$changed == 0 && $narrowed == 0} {
+  puts "$stage: nothing changed, detailed route skipped"
+  close [open $violations w]
+}
+for {set attempt 1} {$changed > 0 || $narrowed > 0} {incr attempt} {
   set route_log $out/${stage}_route_$attempt.log
   if {![catch {tee -file $route_log [list detailed_route -output_drc $violations -save_guide_updates -verbose 1 \
       -droute_end_iter 12]} message]} {
