@@ -44,6 +44,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite: htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the port takes NONSEQ and SEQ transfers alike"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
