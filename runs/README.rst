@@ -216,3 +216,12 @@ is the placed cell area with taps, without macros.
      - 0
      - 0 router markers; 10 in the deck (M4.W.3, M5.W.3)
      - 6,540.8 (sign-off)
+   * - `top_signoff_2 <top_signoff_2.rst>`_
+     - top, 2
+     - ECO stage, GDS, two whole sign-off runs
+     - +3.8 (sign-off, worst of modes and corners)
+     - 0
+     - +5.0 (sign-off); flat across levels -15.8 (FF)
+     - 0
+     - 0 router markers; 0 judged in the deck (215 windows)
+     - 6,565.5 (sign-off)

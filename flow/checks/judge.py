@@ -378,7 +378,8 @@ def ir_level(folder, net):
     except (ValueError, KeyError, TypeError) as error:
         raise CannotRun(f"{path} has no ir check ({error})")
     item = items.get(f"drop/{net}")
-    if check["status"] not in ("pass", "fail") or item is None:
+    # A failed check that signoff/pending lists is "open"; its items carry the same figures.
+    if check["status"] not in ("pass", "fail", "open") or item is None:
         raise CannotRun(f"{path}: ir is '{check['status']}' with no drop/{net} item")
     match = re.match(r"^([0-9.]+) % \(at most ([0-9.]+)\)", item["text"])
     if not match:

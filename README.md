@@ -17,45 +17,42 @@ sequencer, the AHB-Lite register port, four SRAMs and the clock trunk.
 The RTL is frozen at commit dff915d. The slice, built from the frozen RTL at its final outline of 85.992 um, is
 taken through scan stitching, clock tree, routing, GDS and views, and is
 signed off: `signoff run signoff/srx_slice.toml` gave **SIGNOFF PASS**
-(`runs/slice_final.rst`). **The top is not signed off.** It is routed
-without a router marker and filled, and that layout was streamed to GDS
-with the slices' layouts and given views and hand-off. The whole sign-off run of the top
-in both modes ended in SIGNOFF FAIL (`runs/top_signoff.rst`), and every
-failing check is listed in `signoff/pending`. Most misses have one cause:
-587 nets of the tree's delay lines carry the name of their buffer, so the
-netlist cannot be read and 576 nets lose their parasitics. The others are
-slew on two nets the resizer skipped, hold misses of up to 20.8 ps in
-shift mode (-99.9 ps in our own read once the nets are annotated), clock
-slew at two flops and ten width markers on the trunk. An ECO stage on the
-routed database (`flow/top/eco.tcl`), which now stands between the finish
-stage and the GDS, addresses each of them, but none of its runs has yet
-written a database, so `make top-backend` does not reach GDS today. The
-project's own checks (`make checks`) are written, and `make
-checks-selftest` saw each of them fail on a bad input, on a trial top
-before routing, but they have not been run on final data of the top. The
-18-chain scan shift bench passed on the stitched, placed top with the
-routed slice netlists, and fails on a copy with one chain broken. Figures
-below name the run record in `runs/` that made them, and come from the
-runs recorded up to commit 4de7435.
+(`runs/slice_final.rst`). **The top is not signed off.** `make top-backend`
+takes it from the trunk through the tree, routing, finish and an ECO stage
+to GDS, views and hand-off, and the layout routes without a marker. The
+second whole sign-off run of the top, in both modes, on that layout
+(`runs/top_signoff_2.rst`) passed every check but three: `rtl` (27 of 6,062
+registers without a matching partner or next state, around registers that
+synthesis merged or renamed in the error monitor), `electrical` (five pins
+of one net up to 1.3 ps over 320 ps of slew) and `ir` (2.60% drop on VDD
+and 2.03% on VSS at the west SRAMs, against 2%). All three are in
+`signoff/pending`. The second run ended in SIGNOFF OPEN (26 checks passed; rtl, electrical and ir open); the first, on the same layout, ended in SIGNOFF FAIL only because nine rows of the pending list were stale. The project's own checks ran on the final
+data (`make checks`): all pass but flat timing, which finds hold misses of up
+to 15.8 ps at FF from `u_slice3`'s decision outputs to the top's gather
+registers, where the slice's timing view reads them as met. The 18-chain
+scan shift bench passed on both levels' final netlists and fails on a copy
+with one chain broken. Figures below name the run record in `runs/` that
+made them, and come from the runs recorded up to commit 2f01593, and from the stage scripts of commit ece1796.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | PASS, +9.5 ps setup (SS), +12.9 ps hold (FF) | `slice_final` |
-| top sign-off | SIGNOFF PASS | FAIL: 13 checks failed, all in `signoff/pending`; setup met (+10.0 ps SS), hold -20.8 ps (FF, shift) | `top_signoff` |
-| top global route | no overflow | 0 overflow, +3.5 ps setup (SS) after repair | `top_signoff` |
-| top detailed route | no DRC marker | 0 router markers; the deck finds 10 width markers on the trunk (M4.W.3, M5.W.3) | `top_signoff` |
-| regional gate outputs | at most 260 ps, within 25 ps | 237.4 ps, 1.9 ps (SS) on global routes | `top_signoff` |
-| clk_dsp insertion and skew across levels | 595 ps, 100 ps | 509.0 ps, 69.3 ps (SS) on the finished layout, read with the renamed nets extracted again; 560.5 ps, 74.0 ps on global routes | `top_signoff` |
-| clk_adc skew | 80 ps | 10.8 ps (SS) in the routed slice | `slice_final` |
-| clock-gate enables | met at SS and FF | met in the slice; met on the finished top (at least 34.1 ps) | `slice_final`, `top_signoff` |
-| SLVT share | at most 25% of cells | 15.4% (slice, routed), 15.5% (top, finished) | `slice_final`, `top_signoff` |
+| top sign-off | SIGNOFF PASS | not passed: rtl, electrical and ir fail, all in `signoff/pending`; setup and hold met in both modes | `top_signoff_2` |
+| top global route | no overflow | 0 overflow, +6.2 ps setup (SS) after repair | `top_signoff_2` |
+| top detailed route | no DRC marker | 0 router markers; no judged marker in the deck (215 of 1,075 windows) | `top_signoff_2` |
+| regional gate outputs | at most 260 ps, within 25 ps | 204.5 ps, 4.1 ps (SS), flat on the final netlists | `top_signoff_2` |
+| clk_dsp insertion and skew across levels | 595 ps, 100 ps | 523.1 ps, 91.4 ps (SS), flat on the final netlists | `top_signoff_2` |
+| clk_adc skew | 80 ps | 14.2 ps (SS), flat on the final netlists | `top_signoff_2` |
+| clock-gate enables | met at SS and FF | met, flat on the final netlists | `top_signoff_2` |
+| flat timing across both levels | met | setup met; hold -15.8 ps (func and shift, FF) | `top_signoff_2` |
+| SLVT share | at most 25% of cells | 15.4% (slice), 15.7% (top), 15.4% (die) | `top_signoff_2` |
 | slice utilization | 58% | 57.0% routed | `slice_final` |
-| channels between slices | at most 12 um | 11.976 um | floorplan check |
+| channels between slices | at most 12 um | 11.976 um | `top_signoff_2` |
 | outline | about 2 to 1 | 423.984 x 249.984 um, 1.70 to 1 | `top_global_route` |
-| static IR drop | 1% slice, 2% top, 3% summed | 0.28% (slice); top not measured | `slice_final` |
+| static IR drop | 1% slice, 2% top, 3% summed | 0.28% (slice); 2.60% VDD, 2.03% VSS (top); 1.15% summed where the top feeds a slice | `slice_final`, `top_signoff_2` |
 | FEC symbols per cycle | at least 16 | 16 | bench run `workload` |
-| mutants, coverage | 85% / 70%, 90% | 90.0% of all and of control mutants (top); 98.5% lines, 96.5% branches (top) | `top_signoff` |
-| cells | 22,000 a slice, 16,000 top (estimates) | 22,617 a slice and 32,363 top at first synthesis (stock script); 28,082 a slice and 33,642 top in our synthesis; 47,265 top routed | `first_synthesis`, `slice_final`, `top_signoff` |
+| mutants, coverage | 85% / 70%, 90% | 90% of all and 85% of control mutants (three survivors in each); 98.5% lines, 96.5% branches | `top_signoff_2` |
+| cells | 22,000 a slice, 16,000 top (estimates) | 22,617 a slice and 32,363 top at first synthesis (stock script); 28,082 a slice and 33,642 top in our synthesis; 47,167 top routed | `first_synthesis`, `slice_final`, `top_signoff_2` |
 
 `TAPS` is 2: the first synthesis with the stock script counted 22,617 cells
 a slice at 2, 31,219 at 3 and 40,325 at 4 (`runs/first_synthesis.rst`). The
@@ -71,29 +68,34 @@ reason from a report, a review or a failing test.
 
 ### Open
 
-- Top sign-off: the thirteen failing checks in `signoff/pending`. The ECO
-  stage that addresses them (net names, slew, clock-pin slew, Vt swap for
-  setup, hold in each mode, the trunk's wire width) has not yet finished a
-  session. Its detailed route stopped twice with DRT-1231 on an SE pin, a
-  retry from nearly unrouted wires ended with 288 markers, and the last
-  run, with 704 hold buffers for shift mode, crashed in its first pass on
-  degenerate guides from the incremental global route. With the renamed
-  nets annotated, shift-mode hold reads -99.9 ps at FF because the scan
-  clock reaches the east slices' `clk_adc` about 135 ps after the top's
-  mean; balancing that path in the tree stage would replace most of those
-  buffers.
-- The project's own checks (flat timing, insertion and skew over both
-  levels, gate latency and spread, clock-gate enables, summed IR drop) and
-  the 18-chain scan shift bench have not been run on the final netlists.
-  `make signoff` runs all of them but has not been run to the end.
-- Func setup on the finished layout is -4.4 ps at SS once the delay lines
-  are annotated; the ECO stage's func session swaps threshold voltages for
-  it.
+- Top sign-off, `rtl`: 27 registers differ or have no partner, all in the
+  error monitor (`u_control.mon_slice[47:24]` against
+  `u_error_monitor.slice_sum[0][47:24]`, and `slice_class[1][2:0]` against
+  `slice_class[0][5:3]`), and 289 registers were left undecided by the
+  proof. Not yet analysed: it may be synthesis merging equal registers or
+  naming a two-dimensional array differently.
+- Top sign-off, `ir`: static drop 2.60% on VDD and 2.03% on VSS, worst at
+  `u_control.u_presets.u_macro` in the west head; the grid there needs
+  strengthening.
+- Top sign-off, `electrical`: five pins of `net9334` (one BUFx12f driving 47
+  loads) reach 321.3 ps of slew against 320 ps. The ECO stage's electrical
+  repair saw the net and changed nothing.
+- Flat timing across both levels: hold -15.8 ps at FF from `u_slice3`'s
+  `dec_out` registers to `u_decision_gather`, which the slice's timing view
+  reads as met; the top needs that margin on the slices' outputs.
+- Clock skew across both levels is 91.4 ps at SS against 100 ps; the two
+  flops whose clock pins the ECO buffered for slew are the latest sinks.
+- `make signoff` has not run end to end as one command; its steps were run
+  one by one for the records above.
 - The outline is 1.70 to 1 against about 2 to 1, because only the spine grew
   (from 40 to 68 um) to carry the merged gradient reduction
   (`runs/top_global_route.rst`). The floorplan check of the top fails on it.
-- Hold repair adds about 6,600 buffers to the top, most of them on scan hops
-  between trees.
+- Hold repair adds several thousand buffers to the top, most of them on scan
+  hops between trees and on clock-domain hops that shift mode times.
+- Mutants of the top: three survive in each set (snapshot writer address
+  and data, the accumulator gate's reset term, the training reference's read
+  address and length, the status crossing's timer); each needs a better
+  test.
 - The top's cell count is about twice its estimate, as reported above.
 
 ## Layout of the repository
