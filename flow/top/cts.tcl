@@ -171,9 +171,13 @@ dict for {group nets} [clock_roots] {
   }
 }
 
-# GROUP ROOTS
-# Each group's tree starts at the centre of its sinks, and a line of buffers, one every 50 um, runs there
-# from the group's root. The training group's sinks sit in the west head, 200 um from its gate.
+# GATE CLONES
+# A synthesized gate whose registers spread along the spine got a sparse tree with long wires below it:
+# the preset broadcast registers, 22 flops over 187 um, were clocked up to 546 ps at SS and 365 ps at FF,
+# 99 ps after the preset loader's word registers at FF, and five of their clock pins broke the slew limit.
+# A gate whose sinks span more than 150 um (x plus y) is copied once for each further 50 um stretch along x
+# that holds sinks. Each copy takes the sinks of its stretch and stands at their centre, and the copies share
+# the gate's enable.
 proc centre_of {iterms} {
   set x 0.0
   set y 0.0
@@ -184,6 +188,63 @@ proc centre_of {iterms} {
   }
   return [list $x $y]
 }
+set clone_extent 150.0
+set clone_stretch 50.0
+set cloned 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match u_clocks.* [$gate getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sinks [lsearch -all -inline -not [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap iterm $sinks {lindex [location $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [location $iterm] 1}]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set extent [expr {[tcl::mathfunc::max {*}$xs] - $x_min + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$extent <= $clone_extent} {
+    continue
+  }
+  set stretches [dict create]
+  foreach iterm $sinks x $xs {
+    dict lappend stretches [expr {int(($x - $x_min) / $clone_stretch)}] $iterm
+  }
+  set copies 0
+  foreach stretch [lrange [lsort -integer [dict keys $stretches]] 1 end] {
+    set members [dict get $stretches $stretch]
+    set name [$gate getName]_copy_$stretch
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "GCLK"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block clk_$name]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_inst -name $name -location [centre_of $members] -status PLACED
+    incr copies
+  }
+  set first [dict get $stretches [lindex [lsort -integer [dict keys $stretches]] 0]]
+  place_inst -name [$gate getName] -location [centre_of $first] -status PLACED
+  puts [format "%s: %d sinks over %.0f um, %d copies" [$gate getName] [llength $sinks] $extent $copies]
+  incr cloned $copies
+}
+global_connect
+puts "gate copies: $cloned"
+
+# GROUP ROOTS
+# Each group's tree starts at the centre of its sinks, and a line of buffers, one every 50 um, runs there
+# from the group's root. The training group's sinks sit in the west head, 200 um from its gate.
 proc distance {from to} {
   return [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
 }
