@@ -178,52 +178,6 @@ if {$mode eq "shift"} {
 hold_margin_at_slice_outputs $::env(SLICE_HOLD_DERATE)
 repair_timing -hold -hold_margin 5
 
-# PLACEMENT OF NEW AND RESIZED CELLS
-# Every other cell is locked while the new ones are legalized, so that only their nets are routed again.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set changed $pads_removed
-set changed_insts {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr changed
-    lappend changed_insts $inst
-  }
-}
-puts "$stage: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $locked] locked, $changed changed"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-if {$narrowed > 0} {
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq $trunk_rule && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "$stage: [$net getName] to be routed again"
-    }
-  }
-}
-# As in the route stage, overflow is counted here rather than left to the router's own iterations, which ran for
-# over twenty minutes on one thread after 704 hold buffers.
-set congestion $out/${stage}_congestion.rpt
-file delete -force $congestion
-global_route -end_incremental -allow_congestion -congestion_iterations 20 -congestion_report_file $congestion
-set overflow 0
-if {[file exists $congestion]} {
-  set handle [open $congestion]
-  set overflow [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
-puts "$stage: $overflow overflow markers after the incremental global route"
-
 # DETAILED ROUTE
 # The router's first two passes visit every tile of its gcell grid, however few nets lost their wires (11.5 to 15
 # minutes each over this die on eight threads). The nets without wires and the changed cells are therefore
@@ -449,92 +403,198 @@ proc route_in_window {window movable rerouted violations refresh} {
   }
 }
 
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Every other cell is locked while the new ones are legalized, so that only their nets are routed again.
+proc place_changes {masters} {
+  global stage
+  set block [ord::get_db_block]
+  set locked {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "$stage: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $locked] locked,\
+    [llength $changed] changed"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  return $changed
+}
+
+# As in the route stage, overflow is counted here rather than left to the router's own iterations, which ran for
+# over twenty minutes on one thread after 704 hold buffers.
+proc end_global_route {label} {
+  global out stage
+  set congestion $out/${label}_congestion.rpt
+  file delete -force $congestion
+  global_route -end_incremental -allow_congestion -congestion_iterations 20 -congestion_report_file $congestion
+  set overflow 0
+  if {[file exists $congestion]} {
+    set handle [open $congestion]
+    set overflow [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+  }
+  puts "$stage: $overflow overflow markers after the incremental global route"
+  return $overflow
+}
+
 # On a routed database the router can stop with DRT-1231 (a pin without an access point) on an instance that the
 # repair did not touch. The wires on that instance are then destroyed, its nets routed again globally, and the
 # detailed route started over, four times at most. The router keeps the die area of its first run in the
-# session, so a later attempt first reads the design again with pin_access, after the window is set.
+# session, so every later run first reads the design again with pin_access, after the window is set.
+# Returns the markers on nets that were routed from scratch.
+proc route_changes {label changed_insts fresh} {
+  global out stage
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set violations $out/${label}_drc.rpt
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $out/${label}_route_$attempt.log
+    set refresh [expr {!$fresh || $attempt > 1}]
+    set nets [unrouted_nets]
+    set window [route_window $nets $changed_insts]
+    set window_area 0.0
+    if {[llength $window] > 0} {
+      lassign [lindex $window 0] x1 y1 x2 y2
+      set window_area [expr {double($x2 - $x1) * ($y2 - $y1)}]
+    }
+    set core [$block getCoreArea]
+    set in_window [expr {$window_area > 0 && $window_area <= 0.5 * [$core dx] * [$core dy]}]
+    set rerouted [dict create]
+    foreach net $nets {
+      dict set rerouted [$net getName] 1
+    }
+    if {$in_window} {
+      set movable [hold_guides [lindex $window 0] $nets]
+      puts [format "$stage: %d nets routed in a window of %.1f x %.1f um at (%.1f %.1f), %d nets may move" \
+        [llength $nets] [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}] \
+        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [dict size $movable]]
+      set command [list route_in_window $window $movable $rerouted $violations $refresh]
+    } else {
+      puts "$stage: [llength $nets] nets routed over the whole die"
+      set options {}
+      if {$refresh} {
+        pin_access
+        lappend options -no_pin_access
+      }
+      set command [list detailed_route -output_drc $violations -save_guide_updates -verbose 1 -droute_end_iter 12 \
+        {*}$options]
+    }
+    if {![catch {tee -file $route_log $command} message]} {
+      return [markers_on_nets $violations $rerouted]
+    }
+    set handle [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 4} {
+      error "$stage: detailed route stopped in attempt $attempt: $message"
+    }
+    global_route -start_incremental
+    foreach {match pin} $pins {
+      set inst_name [file dirname $pin]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "$stage: no instance $inst_name"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      lappend changed_insts $inst
+      puts "$stage: wires of [$inst getName] destroyed after attempt $attempt"
+    }
+    global_route -end_incremental -allow_congestion
+  }
+}
+
+proc count_markers {file} {
+  set handle [open $file]
+  set count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+proc read_extraction {name} {
+  global out platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/$name.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out/$name.spef
+  }
+}
+
+# FIRST ROUND
+set changed_insts [place_changes $masters]
+set changed [expr {$pads_removed + [llength $changed_insts]}]
+if {$narrowed > 0} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq $trunk_rule && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "$stage: [$net getName] to be routed again"
+    }
+  }
+}
+set overflow [end_global_route $stage]
+
 # A session that changed no cell and no rule keeps the routes as they are.
 set violations $out/${stage}_drc.rpt
 set rerouted_markers 0
-set dbu [$block getDbUnitsPerMicron]
 if {$changed == 0 && $narrowed == 0} {
   puts "$stage: nothing changed, detailed route skipped"
   close [open $violations w]
+} else {
+  set rerouted_markers [route_changes $stage $changed_insts 1]
 }
-for {set attempt 1} {$changed > 0 || $narrowed > 0} {incr attempt} {
-  set route_log $out/${stage}_route_$attempt.log
-  set nets [unrouted_nets]
-  set window [route_window $nets $changed_insts]
-  set window_area 0.0
-  if {[llength $window] > 0} {
-    lassign [lindex $window 0] x1 y1 x2 y2
-    set window_area [expr {double($x2 - $x1) * ($y2 - $y1)}]
-  }
-  set core [$block getCoreArea]
-  set in_window [expr {$window_area > 0 && $window_area <= 0.5 * [$core dx] * [$core dy]}]
-  set rerouted [dict create]
-  foreach net $nets {
-    dict set rerouted [$net getName] 1
-  }
-  if {$in_window} {
-    set movable [hold_guides [lindex $window 0] $nets]
-    puts [format "$stage: %d nets routed in a window of %.1f x %.1f um at (%.1f %.1f), %d nets may move" \
-      [llength $nets] [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}] \
-      [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [dict size $movable]]
-    set command [list route_in_window $window $movable $rerouted $violations [expr {$attempt > 1}]]
-  } else {
-    puts "$stage: [llength $nets] nets routed over the whole die"
-    set options {}
-    if {$attempt > 1} {
-      pin_access
-      lappend options -no_pin_access
-    }
-    set command [list detailed_route -output_drc $violations -save_guide_updates -verbose 1 -droute_end_iter 12 \
-      {*}$options]
-  }
-  if {![catch {tee -file $route_log $command} message]} {
-    set rerouted_markers [markers_on_nets $violations $rerouted]
+
+# HOLD ON ROUTED PARASITICS
+# The hold repair above times its new nets without parasitics (EST-0027, wire-load models): on the third pass it
+# read +5.0 ps where the routed layout missed by 9.5 ps. The layout is therefore extracted, and while hold is
+# missed at either corner it is repaired again on the extracted parasitics, in two more rounds at most.
+set rounds 1
+for {set round 2} {$round <= 3} {incr round} {
+  read_extraction ${stage}_round_[expr {$round - 1}]
+  set worst [sta::worst_slack -min]
+  puts [format "$stage: round %d ends with hold slack %.1f ps" [expr {$round - 1}] $worst]
+  if {$worst >= 0.0} {
     break
   }
-  set handle [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 4} {
-    error "$stage: detailed route stopped in attempt $attempt: $message"
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  foreach {match pin} $pins {
-    set inst_name [file dirname $pin]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "$stage: no instance $inst_name"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    lappend changed_insts $inst
-    puts "$stage: wires of [$inst getName] destroyed after attempt $attempt"
+  repair_timing -hold -hold_margin 5
+  set round_insts [place_changes $masters]
+  set overflow [expr {$overflow + [end_global_route ${stage}_round_$round]}]
+  if {[llength $round_insts] > 0} {
+    set rerouted_markers [route_changes ${stage}_round_$round $round_insts 0]
+    set violations $out/${stage}_round_${round}_drc.rpt
   }
-  global_route -end_incremental -allow_congestion
+  set rounds $round
 }
 
 # The markers that touch a net routed from scratch in this session are counted apart. A fresh read of a routed
 # database shows markers that no change caused (205 metal-spacing markers on M1 to M3 over the finish database
 # with nothing changed), and those left in a window lie between clock nets with a non-default rule and the rails
-# at their pin vias. Outside a window such markers are not looked at.
-set handle [open $violations]
-set drc_count [regexp -all -line {^violation type} [read $handle]]
-close $handle
+# at their pin vias. Outside a window such markers are not looked at. The last round's report is counted.
 set handle [open $out/${stage}_checks.rpt w]
 puts $handle "renamed_nets    $renamed"
+puts $handle "hold_rounds     $rounds"
 puts $handle "overflow        $overflow"
-puts $handle "drc_markers     $drc_count"
+puts $handle "drc_markers     [count_markers $violations]"
 puts $handle "drc_rerouted    $rerouted_markers"
 close $handle
 
