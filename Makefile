@@ -194,26 +194,20 @@ TOP_SLICE_VIEW_DIR := $(T)/slice_views
 include flow/top_backend.mk
 
 # HAND-OFF OF THE SLICE
-SH := $(S)/handoff
-SLICE_HANDOFF := $(SH)/srx_slice.gds $(SH)/srx_slice.lef $(SH)/srx_slice_ss.lib $(SH)/srx_slice_tt.lib \
-  $(SH)/srx_slice_ff.lib $(SH)/srx_slice.v $(SH)/srx_slice.spef $(SH)/srx_slice.func.sdc $(SH)/srx_slice.shift.sdc \
-  $(SH)/srx_slice.common.sdc
-$(SH)/srx_slice.gds: $(S)/final.gds
-$(SH)/srx_slice.v: $(S)/final.v
-$(SH)/srx_slice.spef: $(S)/final.spef
-$(SH)/srx_slice.lef: $(V)/srx_slice.lef
-$(SH)/srx_slice_ss.lib: $(V)/srx_slice_ss.lib
-$(SH)/srx_slice_tt.lib: $(V)/srx_slice_tt.lib
-$(SH)/srx_slice_ff.lib: $(V)/srx_slice_ff.lib
-$(SH)/srx_slice.func.sdc: constraints/srx_slice.func.sdc
-$(SH)/srx_slice.shift.sdc: constraints/srx_slice.shift.sdc
-$(SH)/srx_slice.common.sdc: constraints/srx_slice.common.sdc
-$(SLICE_HANDOFF):
-	@mkdir -p $(@D)
-	cp $< $@
+# The inputs can be named apart from the flow's, so that a hand-off can be written from a kept layout.
+SLICE_HANDOFF_DIR ?= $(S)/handoff
+SLICE_HANDOFF_SESSIONS ?= $(S)/handoff_sessions
+SLICE_HANDOFF_FINAL ?= $(S)/final
+SLICE_HANDOFF_VIEWS ?= $(V)
+include flow/handoff/handoff.mk
+$(eval $(call handoff,srx_slice,$(SLICE_HANDOFF_DIR),$(SLICE_HANDOFF_SESSIONS),$(SLICE_HANDOFF_FINAL),$(SLICE_HANDOFF_VIEWS),DESIGN=srx_slice))
 
 .PHONY: slice-handoff
-slice-handoff: $(SLICE_HANDOFF)
+slice-handoff: $(SLICE_HANDOFF_DIR)/readme.txt
+
+# HAND-OFF OF BOTH LEVELS
+.PHONY: handoff
+handoff: slice-handoff top-handoff
 
 # The project's own sign-off checks
 include flow/checks.mk

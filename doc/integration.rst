@@ -411,11 +411,12 @@ and ``lane_skew`` follow steps 2 to 4.
 Hand-off files
 --------------
 
-``make top-handoff`` collects the top's files in ``build/top/handoff`` and
-``make slice-handoff`` the slice's in ``build/slice/handoff``. ``make
-signoff`` builds both from a clean checkout. The top's GDS already contains
-the slice's layout. Its netlist and SPEF stop at the slice instances, whose
-own netlist and SPEF come with the slice's files.
+``make handoff`` writes the files of both levels, the top's in
+``build/top/handoff`` and the slice's in ``build/slice/handoff``, each with a
+``readme.txt`` that lists every file with its corner, mode and source. The
+top's GDS already contains the slice's layout. Its netlist and SPEF stop at
+the slice instances, whose own netlist, SPEF and Liberty come with the
+slice's files.
 
 .. list-table::
    :header-rows: 1
@@ -429,27 +430,18 @@ own netlist and SPEF come with the slice's files.
    * - ``srx_top.lef``
      - abstract, pins and obstructions
      - none (written in the SS session)
-   * - ``srx_top_ss.lib``
-     - timing model
-     - SS, 0.63 V, 100 C, func mode, for setup and hold
-   * - ``srx_top_tt.lib``
-     - timing model
-     - TT, 0.7 V, 25 C, func mode, for power and IR drop
-   * - ``srx_top_ff.lib``
-     - timing model
-     - FF, 0.77 V, 0 C, func mode, for hold
+   * - ``srx_top_ss.lib``, ``srx_top_tt.lib``, ``srx_top_ff.lib``
+     - timing models
+     - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C), func mode
    * - ``srx_top.v``
      - final netlist after the ECO stage, with slice and SRAM instances
      - every corner
    * - ``srx_top.spef``
      - parasitics of the top's nets
      - every corner
-   * - ``srx_top.func.sdc``, ``srx_top.shift.sdc``
-     - constraints of each mode, each reading ``srx_top.common.sdc``
-     - SS and FF
-   * - ``srx_top.common.sdc``
-     - port drivers and loads, derates, the SRAM derate
-     - both modes
+   * - ``srx_top.<mode>.<corner>.sdc``
+     - constraints of func and shift mode, resolved for SS, TT and FF
+     - one file for each mode and corner
    * - ``srx_slice.*``
      - the same set for the slice
      - as for the top
@@ -458,13 +450,22 @@ own netlist and SPEF come with the slice's files.
        model ``tb/models/fakeregfile_128x64.sv``
      - TT only
 
+The constraints are written out resolved, so that another timing tool can
+read them without any file of ours. Our own constraints count each port
+budget from the clock's arrival at one register near the mean latency, and
+that arrival differs between corners. The resolved files therefore add the
+arrival at their own corner to every port delay as a number, which is why
+each corner has its own file. Before the readme is written, each resolved
+file is read back in a fresh session and its clocks, case analysis,
+exceptions and slack at every port must equal those of the original
+constraints. ``make check-handoff`` reads each hand-off folder alone with
+the kit's Liberty and compares it with its readme again.
+
 Each timing model is written in a session with one corner, on the final
 SPEF with the tree propagated, from the func constraints without the port
 drivers. A model writer with several corners loaded gives the fast view the
 slow clock-to-output, and one that sees a driver on a clock port counts it
-into every arc. The SDC files propagate the clocks and refer each budget to
-the register nearest the mean arrival when the Tcl variable
-``clock_tree_built`` is 1 before they are read.
+into every arc.
 
 Known limits
 ------------
@@ -479,8 +480,11 @@ Known limits
 * One SPEF serves every corner, because the PDK has one set of extraction
   rules, so wire resistance and capacitance do not change between the timing
   corners.
-* The SDC files source the sign-off command's clock-arrival helper, so they
-  read only where that command is installed.
+* In shift mode ``scan_en`` holds every clock gate's test enable high. The
+  kit's Liberty models the gate so that OpenSTA then passes no edge through
+  it, and a timing tool that does the same leaves the flops behind the gates
+  untimed in shift mode (640 endpoints in the slice, 6,389 in the top). Our
+  flow times them with the test enable held at the flops instead.
 * The timing models cover func mode only. Shift mode is timed from the
   netlists, the SPEF and the shift constraints.
 * Only shift is constrained in test mode. Capture on ``scan_clk`` is not

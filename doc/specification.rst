@@ -893,9 +893,10 @@ tree of both levels together. Our own checks cover that and every other
 target that sign-off does not measure. ``make -f flow/checks.mk checks``
 runs them all on the final netlists, SPEF and databases of both levels and on
 the sign-off reports. Each check writes a short report whose last line is
-``PASS`` or ``FAIL:`` with the reason, and the target prints one line per
-check and fails if any check failed. A check whose input is missing or cannot
-be read fails. ``make -f flow/checks.mk checks-selftest`` runs each check on
+``PASS``, ``FAIL:`` with the reason, or ``N/A:`` with the reason where it has
+nothing to judge, and the target prints one line per check and fails if any
+check failed. A check whose input, session, gate or report section is
+missing, or whose data has a line it cannot parse, fails with "cannot run". ``make -f flow/checks.mk checks-selftest`` runs each check on
 a bad input, a tightened limit or a damaged copy of its data, and passes only
 if each check fails for that reason.
 
@@ -964,11 +965,16 @@ We fix the following rules for the clock checks.
   less the earliest latency at one corner. Clock gates and SRAM clock pins
   are not flops and are not counted.
 * The enables are judged in func mode only, because in shift mode the test
-  enable holds every gate open.
+  enable holds every gate open. The shift sessions record each gate's test
+  enable, and the check fails if one is not held at 1.
+* Insertion, skew, the regional gates and the ``clk_adc`` skew are judged in
+  func mode. The shift sessions time ``scan_clk`` alone, which the test muxes
+  pass in place of ``clk_dsp`` and ``clk_adc``, and the limits are set for
+  those clocks. Each report says so in its last lines.
 * No constraint sets a slew limit on clock paths
-  (``set_max_transition -clock_path``), so the clock-slew check is skipped
-  and says so, and sign-off's own limit on clock pins applies. The check
-  fails once such a limit is set, until it measures clock-path slew.
+  (``set_max_transition -clock_path``), so the clock-slew check ends in
+  ``N/A`` and sign-off's own limit on clock pins applies. The check fails
+  once such a limit is set, until it measures clock-path slew.
 
 The slice's utilization and the channel widths are the figures of the
 floorplan check on the final databases. The SLVT share counts logic cells,
@@ -982,8 +988,15 @@ top's sign-off report shows at a slice's supply pins. Where the top's report
 has no slice pin, the top's worst drop stands in, which is never smaller.
 Sign-off judges each level's own share.
 
-The four-state reset simulation is the last of the checks and runs
-unchanged.
+The four-state reset simulation runs unchanged. The hand-off check reads
+each level's hand-off folder alone with the kit's Liberty, one session for
+each mode and corner, and its clocks, findings and worst slacks must equal
+those that the folder's readme gives.
+
+``make reports-record`` copies the reports on insertion and skew, the
+regional gates, the clock-gate enables and the ``clk_adc`` skew into
+``runs/reports/``, each headed by the make target, the script and the commit
+that made it.
 
 Clock tree of the top
 ---------------------
@@ -1010,6 +1023,12 @@ latency with lines of delay buffers.
   gate and three in a line to the slice's clock pin. The branches run 60 to
   175 um, and we match them by delay rather than by length, with the lines
   below.
+* A synthesized gate whose flops spread more than 150 um (x plus y) is
+  copied once for each further 50 um stretch of them along x, and each copy
+  stands at the centre of its stretch. The preset broadcast registers, 22
+  flops over 187 um behind one gate, otherwise got a sparse tree of long
+  wires that clocked them up to 77 ps after the group's mean at SS and broke
+  the clock slew limit at five pins.
 * ``clk_fab`` starts at its test mux at the west port.
 * ``scan_clk`` reaches the ten test muxes through a line of buffers along
   the spine, with a buffer at each column that drives one beside each of its
@@ -1062,7 +1081,10 @@ hold with 10 ps. The slice's timing view reads the hold of its outputs 4 to
 8 ps more kindly than flat timing, so the hold repairs derate the slices'
 early delays to 0.78 (about 20 ps at FF on a 116 ps clock-to-output arc).
 The scan flop's hold check on SI has an arc without a condition, so the
-chains' hops are repaired in both modes. Chain 16 takes the flops of one
+chains' hops are repaired in both modes. The ECO stage's hold repair times
+its new nets without parasitics, so the routed layout is extracted after it
+and repaired again on the extracted parasitics, in up to two more rounds,
+while hold is missed at either corner. Chain 16 takes the flops of one
 clock net (the trunk, a regional gate or a synthesized gate) as one run,
 so that only 36 hops cross between trees.
 

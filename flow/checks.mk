@@ -52,12 +52,11 @@ FLAT_DATA ?= $(FLAT)
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 FLAT_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_SLICE_NETLIST) $(CHECK_SLICE_SPEF)
 FLAT_STEMS = $(addprefix $(FLAT_DATA)/,$(FLAT_SESSIONS))
-FUNC_STEMS = $(addprefix $(FLAT_DATA)/,func_SS func_FF)
+SESSION_SCRIPTS := flow/checks/flat_setup.tcl flow/checks/spef_join.tcl flow/platform.tcl
 session_mode = $(word 1,$(subst _, ,$(1)))
 
 $(FLAT)/%.hash: FORCE
-	$(call input_hash,$(FLAT_INPUTS) flow/checks/flat_timing.tcl flow/checks/spef_join.tcl flow/platform.tcl \
-	  $(wildcard constraints/*.sdc))
+	$(call input_hash,$(FLAT_INPUTS) flow/checks/flat_timing.tcl $(SESSION_SCRIPTS) $(wildcard constraints/*.sdc))
 $(FLAT)/%.txt: $(FLAT)/%.hash
 	@rm -f $@
 	@echo "flat timing $* > $(FLAT)/$*.log"
@@ -88,10 +87,9 @@ slice_view = $(CHECK_SLICE_VIEWS)/srx_slice_$(subst SS,ss,$(subst FF,ff,$(call b
 
 $(BOUNDARY)/views_%.hash: FORCE
 	$(call input_hash,$(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(call slice_view,views_$*) \
-	  flow/checks/boundary_timing.tcl flow/checks/spef_join.tcl flow/platform.tcl $(wildcard constraints/*.sdc))
+	  flow/checks/boundary_timing.tcl $(SESSION_SCRIPTS) $(wildcard constraints/*.sdc))
 $(BOUNDARY)/flat_%.hash: FORCE
-	$(call input_hash,$(FLAT_INPUTS) flow/checks/boundary_timing.tcl flow/checks/spef_join.tcl flow/platform.tcl \
-	  $(wildcard constraints/*.sdc))
+	$(call input_hash,$(FLAT_INPUTS) flow/checks/boundary_timing.tcl $(SESSION_SCRIPTS) $(wildcard constraints/*.sdc))
 $(BOUNDARY)/%.txt: $(BOUNDARY)/%.hash
 	@rm -f $@
 	@echo "boundary timing $* > $(BOUNDARY)/$*.log"
@@ -134,24 +132,24 @@ define judge
 endef
 
 CHECK_NAMES := flat-timing clock-insertion regional-gates gate-enables adc-skew slvt-share utilization ir-drop \
-  clock-slew boundary-timing fourstate
+  clock-slew boundary-timing fourstate handoff
 .PHONY: checks $(addprefix check-,$(CHECK_NAMES)) checks-selftest
 
 check-flat-timing: flat-sessions-tried
 	$(call judge,flat-timing,--min-slack $(SLACK_MIN_PS) --sessions $(FLAT_STEMS))
 
 check-clock-insertion: flat-sessions-tried
-	$(call judge,clock-insertion,--insertion $(INSERTION_MAX_PS) --skew $(SKEW_MAX_PS) --sessions $(FUNC_STEMS))
+	$(call judge,clock-insertion,--insertion $(INSERTION_MAX_PS) --skew $(SKEW_MAX_PS) --sessions $(FLAT_STEMS))
 
 check-regional-gates: flat-sessions-tried
 	$(call judge,regional-gates,--latency $(GATE_LATENCY_MAX_PS) --spread $(GATE_SPREAD_MAX_PS) \
-	  --sessions $(FUNC_STEMS))
+	  --sessions $(FLAT_STEMS))
 
 check-gate-enables: flat-sessions-tried
-	$(call judge,gate-enables,--min-slack $(ENABLE_SLACK_MIN_PS) --sessions $(FUNC_STEMS))
+	$(call judge,gate-enables,--min-slack $(ENABLE_SLACK_MIN_PS) --sessions $(FLAT_STEMS))
 
 check-adc-skew: flat-sessions-tried
-	$(call judge,adc-skew,--skew $(ADC_SKEW_MAX_PS) --sessions $(FUNC_STEMS))
+	$(call judge,adc-skew,--skew $(ADC_SKEW_MAX_PS) --sessions $(FLAT_STEMS))
 
 check-slvt-share: floorplan-logs-tried
 	$(call judge,slvt-share,--limit $(SLVT_MAX_PCT) \
@@ -172,11 +170,13 @@ check-boundary-timing: boundary-sessions-tried
 	  --sessions $(addprefix $(BOUNDARY_DATA)/,$(FLAT_SESSIONS)))
 
 FOURSTATE_REPORT = $(REPORTS)/fourstate.rpt
+FOURSTATE_BUILD ?= $(BUILD)
 check-fourstate:
 	@mkdir -p $(REPORTS)
 	@rm -f $(FOURSTATE_REPORT)
 	@{ echo "Four-state reset simulation (make -f tests/fourstate/fourstate.mk fourstate)"; echo; } > $(FOURSTATE_REPORT)
-	@if $(MAKE) --no-print-directory -f tests/fourstate/fourstate.mk fourstate > $(REPORTS)/fourstate.log 2>&1; then \
+	@if $(MAKE) --no-print-directory -f tests/fourstate/fourstate.mk BUILD=$(FOURSTATE_BUILD) fourstate \
+	  > $(REPORTS)/fourstate.log 2>&1; then \
 	  { grep '^four-state check' $(REPORTS)/fourstate.log; echo PASS; } >> $(FOURSTATE_REPORT); \
 	else \
 	  tail -n 5 $(REPORTS)/fourstate.log >> $(FOURSTATE_REPORT); \
@@ -185,15 +185,41 @@ check-fourstate:
 	@cat $(FOURSTATE_REPORT)
 	@test "$$(tail -n 1 $(FOURSTATE_REPORT))" = PASS
 
-# Every check runs whatever the others gave, and the target fails if any failed.
+# Every check runs whatever the others gave, and the target fails if any failed. A check with nothing to judge
+# ends on N/A and its reason, which is no failure.
 checks:
 	@mkdir -p $(REPORTS)
 	@failed=0; \
 	for name in $(CHECK_NAMES); do \
-	  $(MAKE) --no-print-directory -f flow/checks.mk check-$$name > $(REPORTS)/$$name.out 2>&1 || failed=1; \
+	  $(MAKE) --no-print-directory -f flow/checks.mk check-$$name > $(REPORTS)/$$name.out 2>&1 && made=1 || made=0; \
 	  verdict=$$(tail -n 1 $(REPORTS)/$$name.rpt 2>/dev/null || echo "FAIL: no report, see $(REPORTS)/$$name.out"); \
-	  skipped=$$(sed -n 's/^Skipped: \([^.]*\).*/, skipped: \1/p' $(REPORTS)/$$name.rpt 2>/dev/null); \
-	  printf '%-16s %s\n' $$name "$$verdict$$skipped"; \
+	  case "$$verdict" in \
+	    PASS|N/A:*) [ $$made = 1 ] || verdict="FAIL: make check-$$name failed, see $(REPORTS)/$$name.out" ;; \
+	  esac; \
+	  case "$$verdict" in PASS|N/A:*) ;; *) failed=1 ;; esac; \
+	  printf '%-16s %s\n' $$name "$$verdict"; \
+	done; \
+	exit $$failed
+
+# RECORDED REPORTS
+# The deliverable reports are copied into runs/reports/ under a line that names their generator and the commit of
+# the checkout that made them. A failed report is recorded as well, and the target then fails.
+RECORD := runs/reports
+RECORD_NAMES := regional-gates gate-enables clock-insertion adc-skew
+.PHONY: reports-record
+reports-record:
+	@mkdir -p $(RECORD) $(REPORTS)
+	@commit=$$(git rev-parse --short HEAD) || exit 1; \
+	if [ -n "$$(git status --porcelain -- . ':(exclude)$(RECORD)')" ]; then commit="$$commit+changes"; fi; \
+	failed=0; \
+	for name in $(RECORD_NAMES); do \
+	  $(MAKE) --no-print-directory -f flow/checks.mk check-$$name > $(REPORTS)/$$name.out 2>&1 || failed=1; \
+	  if ! tail -n 1 $(REPORTS)/$$name.rpt 2>/dev/null | grep -q -E '^(PASS|FAIL)'; then \
+	    echo "$$name: no report, see $(REPORTS)/$$name.out"; failed=1; continue; \
+	  fi; \
+	  { echo "Generated by make reports-record (make check-$$name, flow/checks/judge.py on the sessions of" \
+	      "flow/checks/flat_timing.tcl) at commit $$commit"; cat $(REPORTS)/$$name.rpt; } > $(RECORD)/$$name.rpt; \
+	  echo "$(RECORD)/$$name.rpt: $$(tail -n 1 $(REPORTS)/$$name.rpt)"; \
 	done; \
 	exit $$failed
 
@@ -204,7 +230,7 @@ checks:
 SELFTEST := $(CHECKS)/selftest
 checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-tried
 	@rm -rf $(SELFTEST)
-	@mkdir -p $(SELFTEST)/damaged $(SELFTEST)/truncated $(SELFTEST)/slow_adc $(SELFTEST)/ir_slice
+	@mkdir -p $(SELFTEST)/ir_slice
 	@for case in boundary_class boundary_session boundary_optimistic; do \
 	  mkdir -p $(SELFTEST)/$$case; \
 	  cp $(addprefix $(BOUNDARY)/,$(addsuffix .txt,$(BOUNDARY_RUNS))) $(SELFTEST)/$$case/ 2>/dev/null; \
@@ -213,15 +239,29 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 	@rm -f $(SELFTEST)/boundary_session/flat_shift_SS.txt
 	@awk '$$1 == "pin" && $$4 == "to_spine_e6" && !done {$$7 += 100000; done = 1} {print}' \
 	  $(BOUNDARY)/views_func_SS.txt > $(SELFTEST)/boundary_optimistic/views_func_SS.txt
-	@for session in $(FLAT_SESSIONS); do \
-	  cp $(FLAT)/$$session.txt $(FLAT)/$${session}_boundary_*.json $(SELFTEST)/damaged/ 2>/dev/null; \
-	  cp $(FLAT)/$$session.txt $(FLAT)/$${session}_boundary_*.json $(SELFTEST)/truncated/ 2>/dev/null; \
-	  cp $(FLAT)/$$session.txt $(SELFTEST)/slow_adc/ 2>/dev/null; \
+	@for case in damaged truncated slow_adc no_session unparsed no_section no_enable untimed_enable shift_open; do \
+	  mkdir -p $(SELFTEST)/$$case; \
+	  for session in $(FLAT_SESSIONS); do \
+	    cp $(FLAT)/$$session.txt $(FLAT)/$${session}_boundary_*.json $(SELFTEST)/$$case/ 2>/dev/null; \
+	  done; \
 	done; true
 	@sed -i '0,/^gate /{/^gate /d}' $(SELFTEST)/damaged/func_FF.txt
 	@sed -i '$$d' $(SELFTEST)/truncated/shift_SS.txt
 	@awk '$$1 == "latency" && $$2 == "clk_adc5" && !done {$$4 += 1000; done = 1} {print}' $(FLAT)/func_SS.txt \
 	  > $(SELFTEST)/slow_adc/func_SS.txt
+	@rm -f $(SELFTEST)/no_session/func_FF.txt
+	@awk '$$1 == "latency" && $$2 == "clk_dsp" && !done {$$4 = "late"; done = 1} {print}' $(FLAT)/func_SS.txt \
+	  > $(SELFTEST)/unparsed/func_SS.txt
+	@awk '!($$1 == "gate" || $$1 == "enable" || ($$1 == "latency" && $$2 == "clk_dsp" && $$3 ~ /^u_slice4\//) || \
+	  ($$1 == "latency" && $$2 == "clk_adc6"))' $(FLAT)/func_SS.txt > $(SELFTEST)/no_section/func_SS.txt
+	@for session in $(FLAT_SESSIONS); do \
+	  awk '($$1 == "enable" || $$1 == "test_enable") && $$2 ~ /^u_slice2\// && !seen[$$1]++ {next} {print}' \
+	    $(FLAT)/$$session.txt > $(SELFTEST)/no_enable/$$session.txt; \
+	done
+	@awk '$$1 == "enable" && !done {$$3 = "INF"; $$4 = "INF"; done = 1} {print}' $(FLAT)/func_FF.txt \
+	  > $(SELFTEST)/untimed_enable/func_FF.txt
+	@awk '$$1 == "test_enable" && !done {$$3 = 0; done = 1} {print}' $(FLAT)/shift_FF.txt \
+	  > $(SELFTEST)/shift_open/shift_FF.txt
 	@sed '/"name": "drop\/VDD"/,/"text"/ s/"text": "[0-9.]*/"text": "unreadable/' $(CHECK_SLICE_SIGNOFF)/report.json \
 	  > $(SELFTEST)/ir_slice/report.json
 	@{ cat constraints/srx_top.func.sdc; echo 'set_max_transition -clock_path 60 [all_clocks]'; } > $(SELFTEST)/slew.sdc
@@ -242,10 +282,31 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 	expect slack_limit flat-timing 'at least 1000000' SLACK_MIN_PS=1000000; \
 	expect truncated_session flat-timing 'cannot run, .*shift_SS.txt does not end' FLAT_DATA=$(SELFTEST)/truncated; \
 	expect insertion_limit clock-insertion 'insertion .*(at most 1)' INSERTION_MAX_PS=1; \
+	expect skew_limit clock-insertion 'skew [0-9.]* ps at SS (at most -1)' SKEW_MAX_PS=-1; \
+	expect clock-insertion_section clock-insertion 'cannot run, no clk_dsp flop in u_slice4 at SS' \
+	  FLAT_DATA=$(SELFTEST)/no_section; \
+	expect latency_limit regional-gates 'u_gate_slice0.u_icg at [0-9.]* ps at SS (at most 1)' GATE_LATENCY_MAX_PS=1; \
+	expect spread_limit regional-gates 'spread [0-9.]* ps at SS (at most -1)' GATE_SPREAD_MAX_PS=-1; \
 	expect missing_gate regional-gates 'cannot run, .*func_FF.txt has 9 regional gates' \
 	  FLAT_DATA=$(SELFTEST)/damaged; \
+	expect regional-gates_section regional-gates 'cannot run, .*func_SS.txt has 0 regional gates' \
+	  FLAT_DATA=$(SELFTEST)/no_section; \
 	expect enable_limit gate-enables 'at least 1000000' ENABLE_SLACK_MIN_PS=1000000; \
+	expect untimed_enable gate-enables '/ENA setup at FF is untimed' FLAT_DATA=$(SELFTEST)/untimed_enable; \
+	expect missing_enable gate-enables 'cannot run, .*func_SS.txt lists 15 clock gates in u_slice2, not the 16' \
+	  FLAT_DATA=$(SELFTEST)/no_enable; \
+	expect shift_open gate-enables 'cannot run, .*/SE is at 0 in shift FF' FLAT_DATA=$(SELFTEST)/shift_open; \
+	expect enables_shift_session gate-enables 'cannot run, .*shift_SS.txt does not end' \
+	  FLAT_DATA=$(SELFTEST)/truncated; \
+	expect gate-enables_section gate-enables 'cannot run, .*func_SS.txt lists 0 clock gates in top' \
+	  FLAT_DATA=$(SELFTEST)/no_section; \
 	expect slow_adc adc-skew 'clk_adc5 skew .* at SS' FLAT_DATA=$(SELFTEST)/slow_adc; \
+	for name in clock-insertion regional-gates gate-enables adc-skew; do \
+	  expect $${name}_session $$name 'cannot run, .*func_FF.txt is missing' FLAT_DATA=$(SELFTEST)/no_session; \
+	  expect $${name}_unparsed $$name 'cannot run, .*func_SS.txt:[0-9]*: unparsed line' FLAT_DATA=$(SELFTEST)/unparsed; \
+	done; \
+	expect adc-skew_section adc-skew 'cannot run, .*func_SS.txt lists no flop on clk_adc6' \
+	  FLAT_DATA=$(SELFTEST)/no_section; \
 	expect slvt_limit slvt-share 'SLVT (at most 1' SLVT_MAX_PCT=1; \
 	expect utilization_limit utilization 'utilization .*(at most 1%)' UTILIZATION_MAX_PCT=1; \
 	expect channel_limit utilization 'channels .*(at most 1 um)' CHANNEL_MAX_UM=1; \
@@ -253,6 +314,7 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 	expect ir_unreadable ir-drop 'cannot run, .*unparsed drop/VDD' CHECK_SLICE_SIGNOFF=$(SELFTEST)/ir_slice; \
 	expect slew_limit clock-slew 'cannot run, .*slew.sdc:[0-9]* sets a clock-path slew limit' \
 	  CLOCK_SLEW_SDC=$(SELFTEST)/slew.sdc; \
+	expect slew_missing clock-slew 'cannot run, .*absent.sdc is missing' CLOCK_SLEW_SDC=$(SELFTEST)/absent.sdc; \
 	expect boundary_class boundary-timing 'cannot run, .*views_func_FF.txt has no pin of class to_gather' \
 	  BOUNDARY_DATA=$(SELFTEST)/boundary_class; \
 	expect boundary_session boundary-timing 'cannot run, .*flat_shift_SS.txt is missing' \
@@ -268,6 +330,57 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 	else \
 	  echo "unjoined_pin: flat session func_FF stopped for another reason: $$(tail -n 1 $$unjoined.log)"; failed=1; \
 	fi; \
+	if $(MAKE) --no-print-directory -f flow/checks.mk check-handoff-broken CHECKS=$(SELFTEST) \
+	  > $(SELFTEST)/handoff_clock.out 2>&1; then \
+	  echo "handoff_clock: handoff failed as it should: $$(tail -n 1 $(SELFTEST)/handoff/broken.log)"; \
+	else \
+	  echo "handoff_clock: handoff did not fail for a missing clock, see $(SELFTEST)/handoff_clock.out"; failed=1; \
+	fi; \
 	exit $$failed
+
+# HAND-OFF CHECK
+# Each mode and corner of both hand-offs in a fresh sta session that reads only the hand-off folders and the kit's
+# Liberty. Its clocks, check_setup findings and worst slacks must match the table in the readme. The top reads the
+# slice through the slice's hand-off.
+HANDOFF_CHECK := $(CHECKS)/handoff
+HANDOFF_CHECK_RUNS := $(foreach level,slice top,$(foreach mode,func shift,$(addprefix $(level)_$(mode)_,SS TT FF)))
+define handoff_check_run
+	DESIGN=srx_$$1 MODE=$$2 CORNER=$$3 HANDOFF=$(1) SLICE_HANDOFF=$(SLICE_HANDOFF_DIR) THREADS=$(CHECK_THREADS) \
+	  sta -no_init -no_splash -exit flow/handoff/check.tcl > $(2) 2>&1
+endef
+
+.PHONY: check-handoff check-handoff-broken
+check-handoff:
+	@mkdir -p $(HANDOFF_CHECK) $(REPORTS)
+	@rm -f $(REPORTS)/handoff.rpt
+	@failed=0; \
+	for run in $(HANDOFF_CHECK_RUNS); do \
+	  set -- $$(echo $$run | tr _ ' '); \
+	  if [ $$1 = slice ]; then folder=$(SLICE_HANDOFF_DIR); else folder=$(TOP_HANDOFF_DIR); fi; \
+	  $(call handoff_check_run,$$folder,$(HANDOFF_CHECK)/$$run.log); \
+	  grep -E '^(srx_|readme:)' $(HANDOFF_CHECK)/$$run.log >> $(REPORTS)/handoff.rpt; \
+	  verdict=$$(tail -n 1 $(HANDOFF_CHECK)/$$run.log); \
+	  echo "$$run: $$verdict" >> $(REPORTS)/handoff.rpt; \
+	  [ "$$verdict" = PASS ] || failed=1; \
+	done; \
+	if [ $$failed = 0 ]; then echo PASS >> $(REPORTS)/handoff.rpt; \
+	else echo "FAIL: a hand-off session differs from its readme or did not finish" >> $(REPORTS)/handoff.rpt; fi
+	@cat $(REPORTS)/handoff.rpt
+	@test "$$(tail -n 1 $(REPORTS)/handoff.rpt)" = PASS
+
+# The check on a copy of the slice's hand-off whose func SDC at SS has lost the clock clk_adc. It succeeds only when
+# the check fails for that reason.
+BROKEN_HANDOFF := $(HANDOFF_CHECK)/broken
+check-handoff-broken:
+	@rm -rf $(BROKEN_HANDOFF)
+	@mkdir -p $(BROKEN_HANDOFF)
+	@for file in $(SLICE_HANDOFF_DIR)/*; do ln -s $$(realpath $$file) $(BROKEN_HANDOFF)/; done
+	@rm $(BROKEN_HANDOFF)/srx_slice.func.ss.sdc
+	@sed '/^create_clock -name clk_adc /d' $(SLICE_HANDOFF_DIR)/srx_slice.func.ss.sdc > $(BROKEN_HANDOFF)/srx_slice.func.ss.sdc
+	@diff $(SLICE_HANDOFF_DIR)/srx_slice.func.ss.sdc $(BROKEN_HANDOFF)/srx_slice.func.ss.sdc; \
+	  test $$(diff $(SLICE_HANDOFF_DIR)/srx_slice.func.ss.sdc $(BROKEN_HANDOFF)/srx_slice.func.ss.sdc | grep -c '^<') -eq 1
+	@set -- slice func SS; $(call handoff_check_run,$(BROKEN_HANDOFF),$(BROKEN_HANDOFF).log) || true
+	@grep -E '^(srx_|readme:|FAIL|PASS)' $(BROKEN_HANDOFF).log
+	@tail -n 1 $(BROKEN_HANDOFF).log | grep -q '^FAIL: .*clocks differ from the readme'
 
 endif

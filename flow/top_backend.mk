@@ -106,23 +106,15 @@ $(TOP_VIEWS) &: $(TV)/views.hash
 	$(call run_log,$(TOP_BACKEND_ENV) OUT=$(TV) IN=$(T)/final.odb SPEF=$(T)/final.spef CORNER=FF $(OPENROAD) flow/top/views.tcl,$(TV)/views_ff.log)
 
 # HAND-OFF
-# GDS, LEF, Liberty at three corners, netlist, parasitics and the constraints of both modes, under the design's name
-TH := $(T)/handoff
-TOP_HANDOFF := $(TH)/srx_top.gds $(TH)/srx_top.lef $(TH)/srx_top_ss.lib $(TH)/srx_top_tt.lib $(TH)/srx_top_ff.lib \
-  $(TH)/srx_top.v $(TH)/srx_top.spef $(TH)/srx_top.func.sdc $(TH)/srx_top.shift.sdc $(TH)/srx_top.common.sdc
-$(TH)/srx_top.gds: $(T)/final.gds
-$(TH)/srx_top.v: $(T)/final.v
-$(TH)/srx_top.spef: $(T)/final.spef
-$(TH)/srx_top.lef: $(TV)/srx_top.lef
-$(TH)/srx_top_ss.lib: $(TV)/srx_top_ss.lib
-$(TH)/srx_top_tt.lib: $(TV)/srx_top_tt.lib
-$(TH)/srx_top_ff.lib: $(TV)/srx_top_ff.lib
-$(TH)/srx_top.func.sdc: constraints/srx_top.func.sdc
-$(TH)/srx_top.shift.sdc: constraints/srx_top.shift.sdc
-$(TH)/srx_top.common.sdc: constraints/srx_top.common.sdc
-$(TOP_HANDOFF):
-	@mkdir -p $(@D)
-	cp $< $@
+# GDS, LEF, Liberty at three corners, netlist, parasitics, the constraints of both modes resolved at each corner,
+# and a readme. The inputs can be named apart from the flow's, so that a hand-off can be written from a kept layout.
+TOP_HANDOFF_DIR ?= $(T)/handoff
+TOP_HANDOFF_SESSIONS ?= $(T)/handoff_sessions
+TOP_HANDOFF_FINAL ?= $(T)/final
+TOP_HANDOFF_VIEWS ?= $(TV)
+include flow/handoff/handoff.mk
+$(eval $(call handoff,srx_top,$(TOP_HANDOFF_DIR),$(TOP_HANDOFF_SESSIONS),$(TOP_HANDOFF_FINAL),$(TOP_HANDOFF_VIEWS),DESIGN=srx_top SLICE_VIEWS=$(TOP_SLICE_VIEW_DIR),$(TOP_SLICE_VIEW_FILES)))
+TOP_HANDOFF := $(TOP_HANDOFF_DIR)/readme.txt
 
 # STAGES
 .PHONY: top-cts top-shift-hold top-route top-finish top-eco top-gds top-views top-handoff top-backend

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../platform.tcl
 source [file dirname [info script]]/spef_join.tcl
+source [file dirname [info script]]/flat_setup.tcl
 
 set kind $::env(KIND)
 set corner $::env(CORNER)
@@ -27,24 +28,7 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # LIBRARIES
-# As in the flat timing check, the clock gates' falling arc loses its condition, so that shift mode clocks the
-# registers behind a gate whose test enable is held at 1.
-foreach lib [liberty_files $corner] {
-  if {[file extension $lib] eq ".lib"} {
-    set handle [open $lib]
-    set text [read $handle]
-    close $handle
-    set pattern {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
-    if {[regsub -all $pattern $text {\1} text] > 0} {
-      set lib ${out}_[file tail $lib]
-      set handle [open $lib w]
-      puts -nonewline $handle $text
-      close $handle
-    }
-  }
-  read_liberty $lib
-}
-read_liberty $sram_lib
+read_check_libraries $corner $out
 
 # DESIGN
 set joined {}
@@ -80,95 +64,12 @@ if {$kind eq "flat"} {
 }
 
 # SLICE EXCEPTIONS
-# Flat sessions give every copy the slice's exceptions, as the flat timing check does: its instance goes in front
-# of every cell and pin, and its group's converter clock (scan_clk in shift mode) takes the place of clk_adc.
-# Setup commands of the slice alone are skipped, and any other command stops the session.
-set exception_commands {set_max_delay set_min_delay set_false_path set_multicycle_path set_disable_timing}
-set setup_commands {create_clock set_clock_uncertainty set_case_analysis set_input_delay set_output_delay
-  set_driving_cell set_load set_timing_derate set_propagated_clock source set if}
+# Flat sessions give every copy the slice's exceptions, as the flat timing check does.
 set slice_sdc_commands {}
 if {$kind eq "flat"} {
-  foreach sdc $::env(SLICE_SDC) {
-    set handle [open $sdc]
-    set text [read $handle]
-    close $handle
-    set command ""
-    foreach line [split $text \n] {
-      append command $line \n
-      if {![info complete $command]} {
-        continue
-      }
-      set word [lindex [regexp -inline {^\s*([^\s#]\S*)} $command] 1]
-      if {$word in $exception_commands} {
-        lappend slice_sdc_commands [string trim $command]
-      } elseif {$word ne "" && $word ni $setup_commands} {
-        error "$sdc: '$word' is neither an exception nor a command of the slice alone"
-      } elseif {$word eq "if" && [regexp "\\m([join $exception_commands |])\\M" $command]} {
-        error "$sdc: an exception inside a condition is not supported"
-      }
-      set command ""
-    }
-  }
+  set slice_sdc_commands [slice_exceptions $::env(SLICE_SDC)]
 }
-
-namespace eval scope {
-  variable instance ""
-  variable clocks {}
-}
-foreach command {get_cells get_pins get_ports get_clocks} {
-  rename ::$command ::scope::real_$command
-  proc ::$command {args} [string map [list COMMAND $command] {
-    if {$::scope::instance eq ""} {
-      return [::scope::real_COMMAND {*}$args]
-    }
-    ::scope::scoped COMMAND $args
-  }]
-}
-
-# A slice port is a hierarchical pin of its copy.
-proc scope::scoped {command words} {
-  variable instance
-  variable clocks
-  set patterns {}
-  foreach word $words {
-    if {[string match -* $word]} {
-      error "option $word in a slice exception is not supported"
-    }
-    foreach pattern $word {
-      if {$command eq "get_clocks"} {
-        if {![dict exists $clocks $pattern]} {
-          error "slice clock $pattern has no counterpart in the top"
-        }
-        lappend patterns [dict get $clocks $pattern]
-      } else {
-        lappend patterns $instance/$pattern
-      }
-    }
-  }
-  set real [expr {$command eq "get_ports" ? "get_pins" : $command}]
-  set found [real_$real -quiet $patterns]
-  if {[llength $found] == 0} {
-    error "$command $patterns matches nothing"
-  }
-  return $found
-}
-
-set exceptions 0
-foreach slice $slices {
-  set ::scope::instance $slice
-  set ::scope::clocks [dict create clk_dsp clk_dsp clk_adc clk_adc[string range $slice 7 end] scan_clk scan_clk]
-  if {$mode eq "shift"} {
-    set ::scope::clocks [dict create clk_dsp scan_clk clk_adc scan_clk scan_clk scan_clk]
-  }
-  foreach command $slice_sdc_commands {
-    if {[catch {uplevel #0 $command} message]} {
-      set ::scope::instance ""
-      error "$slice: $message"
-    }
-    incr exceptions
-  }
-}
-set ::scope::instance ""
+set exceptions [apply_slice_exceptions $slices $mode $slice_sdc_commands]
 
 # PATH CLASSES
 # Views sessions sort each slice pin by what lies beyond it in the top, through buffers and logic: the registers

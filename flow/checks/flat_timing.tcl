@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../platform.tcl
 source [file dirname [info script]]/spef_join.tcl
+source [file dirname [info script]]/flat_setup.tcl
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -13,25 +14,7 @@ foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF} {
 file mkdir [file dirname $out]
 
 # FLAT DESIGN
-# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, because the condition on its
-# falling arc disables the default arc. In shift mode that would leave every gated flop unclocked, so the
-# condition is dropped in a copy of each library that holds the gates.
-foreach lib [liberty_files $corner] {
-  if {[file extension $lib] eq ".lib"} {
-    set handle [open $lib]
-    set text [read $handle]
-    close $handle
-    set pattern {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
-    if {[regsub -all $pattern $text {\1} text] > 0} {
-      set lib ${out}_[file tail $lib]
-      set handle [open $lib w]
-      puts -nonewline $handle $text
-      close $handle
-    }
-  }
-  read_liberty $lib
-}
-read_liberty $sram_lib
+read_check_libraries $corner $out
 read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(SLICE_NETLIST)
 link_design srx_top
@@ -59,118 +42,7 @@ set unannotated [check_boundary_annotation $slices $joined]
 puts "parasitics: $unannotated drivers unannotated, none partly, [llength $joined] slice pins joined"
 
 # SLICE EXCEPTIONS
-# Each copy takes the slice's own exceptions, with its instance in front of every cell and pin and its group's
-# converter clock in place of clk_adc. Commands that only set up the slice alone are skipped: clocks, case
-# analysis, port delays, drivers, loads, derates and the propagated clocks, which the top's SDC sets for the flat
-# design. Any other command stops the session, so that no exception is lost unseen.
-set exception_commands {set_max_delay set_min_delay set_false_path set_multicycle_path set_disable_timing}
-set setup_commands {create_clock set_clock_uncertainty set_case_analysis set_input_delay set_output_delay
-  set_driving_cell set_load set_timing_derate set_propagated_clock source set if}
-
-namespace eval scope {
-  variable instance ""
-  variable clocks {}
-}
-foreach command {get_cells get_pins get_ports get_clocks} {
-  rename ::$command ::scope::real_$command
-}
-
-proc scoped_patterns {args} {
-  set patterns {}
-  foreach word $args {
-    if {[string match -* $word]} {
-      error "option $word in a slice exception is not supported"
-    }
-    foreach pattern $word {
-      lappend patterns $::scope::instance/$pattern
-    }
-  }
-  return $patterns
-}
-
-proc scoped_result {command patterns} {
-  set found [::scope::real_$command -quiet $patterns]
-  if {[llength $found] == 0} {
-    error "$command $patterns matches nothing"
-  }
-  return $found
-}
-
-proc get_cells {args} {
-  if {$::scope::instance eq ""} {
-    return [::scope::real_get_cells {*}$args]
-  }
-  scoped_result get_cells [scoped_patterns {*}$args]
-}
-
-proc get_pins {args} {
-  if {$::scope::instance eq ""} {
-    return [::scope::real_get_pins {*}$args]
-  }
-  scoped_result get_pins [scoped_patterns {*}$args]
-}
-
-# A slice port is a hierarchical pin of its copy.
-proc get_ports {args} {
-  if {$::scope::instance eq ""} {
-    return [::scope::real_get_ports {*}$args]
-  }
-  scoped_result get_pins [scoped_patterns {*}$args]
-}
-
-proc get_clocks {args} {
-  if {$::scope::instance eq ""} {
-    return [::scope::real_get_clocks {*}$args]
-  }
-  set names {}
-  foreach name [concat {*}$args] {
-    if {![dict exists $::scope::clocks $name]} {
-      error "slice clock $name has no counterpart in the top"
-    }
-    lappend names [dict get $::scope::clocks $name]
-  }
-  ::scope::real_get_clocks $names
-}
-
-set slice_sdc_commands {}
-foreach sdc $::env(SLICE_SDC) {
-  set handle [open $sdc]
-  set text [read $handle]
-  close $handle
-  set command ""
-  foreach line [split $text \n] {
-    append command $line \n
-    if {![info complete $command]} {
-      continue
-    }
-    set word [lindex [regexp -inline {^\s*([^\s#]\S*)} $command] 1]
-    if {$word in $exception_commands} {
-      lappend slice_sdc_commands [string trim $command]
-    } elseif {$word ne "" && $word ni $setup_commands} {
-      error "$sdc: '$word' is neither an exception nor a command of the slice alone"
-    } elseif {$word eq "if" && [regexp "\\m([join $exception_commands |])\\M" $command]} {
-      error "$sdc: an exception inside a condition is not supported"
-    }
-    set command ""
-  }
-}
-
-set exceptions 0
-foreach slice $slices {
-  set ::scope::instance $slice
-  set ::scope::clocks [dict create clk_dsp clk_dsp clk_adc clk_adc[string range $slice 7 end] scan_clk scan_clk]
-  if {$mode eq "shift"} {
-    set ::scope::clocks [dict create clk_dsp scan_clk clk_adc scan_clk scan_clk scan_clk]
-  }
-  foreach command $slice_sdc_commands {
-    if {[catch {uplevel #0 $command} message]} {
-      set ::scope::instance ""
-      error "$slice: $message"
-    }
-    incr exceptions
-  }
-}
-set ::scope::instance ""
+set exceptions [apply_slice_exceptions $slices $mode [slice_exceptions $::env(SLICE_SDC)]]
 
 # RESULTS
 # Times are in ps. Every line starts with its kind, and the last line is 'end'.
@@ -228,6 +100,15 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   }
 }
 puts $data "unclocked [llength $unclocked] [lindex $unclocked 0]"
+
+# Clocks of the mode, and the constant that case analysis leaves on each clock gate's test enable (SE)
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  puts $data "clock $clock"
+}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  set name [get_full_name $cell]
+  puts $data "test_enable $name [sta::pin_sim_logic_value [get_pins $name/SE]]"
+}
 
 # Only the functional mode has the clocks of the specification's limits.
 if {$mode ne "func"} {

@@ -15,6 +15,7 @@ class Report:
         self.path = Path(path)
         self.lines = [title, ""]
         self.failures = []
+        self.not_applicable = None
 
     def add(self, *lines):
         self.lines.extend(lines)
@@ -36,12 +37,20 @@ class Report:
             verdict = "FAIL: " + "; ".join(self.failures[:4])
             if len(self.failures) > 4:
                 verdict += f"; and {len(self.failures) - 4} more"
+        elif self.not_applicable:
+            verdict = f"N/A: {self.not_applicable}"
         else:
             verdict = "PASS"
         self.path.parent.mkdir(parents=True, exist_ok=True)
         self.path.write_text("\n".join(self.lines + [verdict]) + "\n")
         print(self.path.read_text(), end="")
         return 2 if cannot_run else (1 if self.failures else 0)
+
+
+def text_of(path):
+    if not Path(path).is_file():
+        raise CannotRun(f"{path} is missing")
+    return Path(path).read_text()
 
 
 def num(value):
@@ -54,7 +63,8 @@ def ps(value):
 
 # FLAT SESSIONS
 SESSION_KINDS = {
-    "session": 5, "input": 3, "slack": 4, "unclocked": (2, 3), "latency": 5, "gate": 5, "enable": 4,
+    "session": 5, "input": 3, "slack": 4, "unclocked": (2, 3), "clock": 2, "test_enable": 3, "latency": 5, "gate": 5,
+    "enable": 4,
 }
 
 
@@ -65,7 +75,8 @@ def read_session(stem, mode, corner):
     lines = path.read_text().splitlines()
     if not lines or lines[-1] != "end":
         raise CannotRun(f"{path} does not end with its 'end' line")
-    session = {"inputs": {}, "slack": {}, "latency": {}, "gate": {}, "enable": {}, "path": path}
+    session = {"inputs": {}, "slack": {}, "clocks": [], "test_enable": {}, "latency": {}, "gate": {}, "enable": {},
+               "path": path}
     for number, line in enumerate(lines[:-1], 1):
         words = line.split()
         kind = words[0] if words else ""
@@ -82,6 +93,12 @@ def read_session(stem, mode, corner):
                 session["slack"][words[1]] = (float(words[2]), float(words[3]))
             elif kind == "unclocked":
                 session["unclocked"] = (int(words[1]), words[2] if len(words) == 3 else "")
+            elif kind == "clock":
+                session["clocks"].append(words[1])
+            elif kind == "test_enable":
+                if words[2] not in ("0", "1", "X", "U", "R", "F"):
+                    raise ValueError(words[2])
+                session["test_enable"][words[1]] = words[2]
             elif kind == "latency":
                 session["latency"].setdefault(words[1], {})[words[2]] = (float(words[3]), float(words[4]))
             elif kind == "gate":
@@ -92,6 +109,9 @@ def read_session(stem, mode, corner):
             raise CannotRun(f"{path}:{number}: unparsed line '{line[:100]}'")
     if (session.get("mode"), session.get("corner")) != (mode, corner):
         raise CannotRun(f"{path} holds session {session.get('mode')} {session.get('corner')}, not {mode} {corner}")
+    for name in ("top_netlist", "top_spef", "slice_netlist", "slice_spef"):
+        if name not in session["inputs"]:
+            raise CannotRun(f"{path} has no input line for {name}")
     for key in ("setup", "hold"):
         if key not in session["slack"]:
             raise CannotRun(f"{path} has no {key} slack")
@@ -100,14 +120,26 @@ def read_session(stem, mode, corner):
     return session
 
 
+CORNERS = ("SS", "FF")
+
+
+# Every session given must have read the same netlists and SPEF.
 def sessions(arguments, modes):
-    found = []
+    stems = {}
     for stem in arguments.sessions:
-        mode, corner = Path(stem).name.split("_")
-        if mode in modes:
-            found.append(read_session(stem, mode, corner))
-    if not found:
-        raise CannotRun(f"no session of mode {', '.join(modes)} was given")
+        words = Path(stem).name.split("_")
+        if len(words) != 2:
+            raise CannotRun(f"session {stem} is not named <mode>_<corner>")
+        stems[tuple(words)] = stem
+    found = []
+    for mode in modes:
+        for corner in CORNERS:
+            if (mode, corner) not in stems:
+                raise CannotRun(f"no {mode} {corner} session was given")
+            found.append(read_session(stems[(mode, corner)], mode, corner))
+    for session in found[1:]:
+        if session["inputs"] != found[0]["inputs"]:
+            raise CannotRun(f"{session['path']} read other netlists or SPEF than {found[0]['path']}")
     return found
 
 
@@ -172,6 +204,9 @@ def flat_timing(arguments, report):
 
 
 # CLOCK LATENCY
+LEVELS = ["top"] + [f"u_slice{index}" for index in range(8)]
+
+
 def level_of(pin):
     match = re.match(r"^(u_slice\d+)/", pin)
     return match.group(1) if match else "top"
@@ -187,107 +222,185 @@ def latencies(session, clock):
     return pins
 
 
+def shift_not_measured(shift, report, replaced, limits):
+    for session in shift:
+        if not session["clocks"]:
+            raise CannotRun(f"{session['path']} lists no clock")
+        others = [clock for clock in session["clocks"] if clock != "scan_clk"]
+        if others:
+            raise CannotRun(f"{session['path']} times {', '.join(others)} in shift mode, which this check does not "
+                            "measure")
+    report.add(f"Shift mode is not reported: its sessions at SS and FF time scan_clk alone, which the test muxes pass "
+               f"in place of {replaced}, and the specification sets {limits}.", "")
+
+
+def by_mode(found, mode):
+    return [session for session in found if session["mode"] == mode]
+
+
 def clock_insertion(arguments, report):
-    found = sessions(arguments, ("func",))
+    found = sessions(arguments, ("func", "shift"))
     inputs_lines(report, found[0])
-    report.add("Latency of clk_dsp in ps at every flop's clock pin from the clk_dsp port (late edge, with OCV):")
+    report.add("Latency of clk_dsp in ps at every flop's clock pin from the clk_dsp port (late edge, with OCV), func "
+               f"mode (insertion at most {num(arguments.insertion)}, skew at most {num(arguments.skew)}):")
     rows = []
-    for session in found:
+    for session in by_mode(found, "func"):
+        corner = session["corner"]
         pins = latencies(session, "clk_dsp")
         levels = {}
         for pin, (late, _) in pins.items():
             levels.setdefault(level_of(pin), []).append(late)
-        missing = [name for name in ["top"] + [f"u_slice{index}" for index in range(8)] if name not in levels]
+        missing = [name for name in LEVELS if name not in levels]
         if missing:
-            raise CannotRun(f"no clk_dsp flop in {', '.join(missing)} at {session['corner']}")
-        for name in sorted(levels, key=lambda name: (name != "top", name)):
+            raise CannotRun(f"no clk_dsp flop in {', '.join(missing)} at {corner} in {session['path']}")
+        for name in LEVELS:
             values = levels[name]
-            rows.append([session["corner"], name, len(values), ps(min(values)), ps(sum(values) / len(values)),
-                         ps(max(values))])
+            rows.append([corner, name, len(values), ps(min(values)), ps(sum(values) / len(values)), ps(max(values))])
+            report.judge(max(values) <= arguments.insertion, f"insertion {ps(max(values))} ps in {name} at {corner} "
+                         f"(at most {num(arguments.insertion)})")
         latest = max(pins, key=lambda pin: pins[pin][0])
         earliest = min(pins, key=lambda pin: pins[pin][0])
         insertion = pins[latest][0]
         skew = insertion - pins[earliest][0]
-        rows.append([session["corner"], "all", len(pins), ps(pins[earliest][0]), "", ps(insertion)])
-        report.add(f"  {session['corner']}: insertion {ps(insertion)} ps at {latest}")
-        report.add(f"  {session['corner']}: skew {ps(skew)} ps, earliest {ps(pins[earliest][0])} ps at {earliest}")
-        report.judge(insertion <= arguments.insertion, f"insertion {ps(insertion)} ps at {session['corner']} "
-                     f"(at most {num(arguments.insertion)})")
-        report.judge(skew <= arguments.skew,
-                     f"skew {ps(skew)} ps at {session['corner']} (at most {num(arguments.skew)})")
+        rows.append([corner, "all", len(pins), ps(pins[earliest][0]), "", ps(insertion)])
+        report.add(f"  {corner}: insertion {ps(insertion)} ps at {latest}")
+        report.add(f"  {corner}: skew {ps(skew)} ps, earliest {ps(pins[earliest][0])} ps at {earliest}")
+        report.judge(skew <= arguments.skew, f"skew {ps(skew)} ps at {corner} (at most {num(arguments.skew)})")
     report.add("")
     report.table(["corner", "level", "flops", "min", "mean", "max"], rows)
+    shift_not_measured(by_mode(found, "shift"), report, "clk_dsp", "these limits for clk_dsp")
+
+
+REGIONAL_GATES = [f"u_clocks.u_gate_{name}.u_icg"
+                  for name in [f"slice{index}" for index in range(8)] + ["train", "acc"]]
 
 
 def regional_gates(arguments, report):
-    found = sessions(arguments, ("func",))
+    found = sessions(arguments, ("func", "shift"))
+    func = by_mode(found, "func")
     inputs_lines(report, found[0])
-    report.add("Arrival of the rising edge in ps at each regional gate's output (GCLK) from the clk_dsp port:")
-    gates = sorted(found[0]["gate"])
-    rows = {gate: [gate] for gate in gates}
-    for session in found:
-        if len(session["gate"]) != 10 or sorted(session["gate"]) != gates:
-            raise CannotRun(f"{session['path']} has {len(session['gate'])} regional gates, "
-                            "not the ten of every session")
-        late = {gate: session["gate"][gate][0] for gate in gates}
-        if not all(math.isfinite(value) for value in late.values()):
-            raise CannotRun(f"a regional gate sees no clock edge in {session['path']}")
-        for gate in gates:
-            rows[gate] += [ps(session["gate"][gate][0]), ps(session["gate"][gate][1])]
-        spread = max(late.values()) - min(late.values())
-        rows["spread"] = rows.get("spread", ["spread (late)"]) + [ps(spread), ""]
-        latest = max(late, key=late.get)
-        report.judge(late[latest] <= arguments.latency,
-                     f"{latest} at {ps(late[latest])} ps at {session['corner']} (at most {num(arguments.latency)})")
+    for session in func:
+        listed = set(session["gate"])
+        if listed != set(REGIONAL_GATES):
+            missing = [gate for gate in REGIONAL_GATES if gate not in listed]
+            detail = f"without {missing[0]}" if missing else f"with {sorted(listed - set(REGIONAL_GATES))[0]}"
+            raise CannotRun(f"{session['path']} has {len(listed)} regional gates, not the ten ({detail})")
+        for gate, (late, early) in session["gate"].items():
+            if not (math.isfinite(late) and math.isfinite(early)):
+                raise CannotRun(f"{gate} sees no clock edge in {session['path']}")
+
+    rows = []
+    for gate in REGIONAL_GATES:
+        row = [gate]
+        for session in func:
+            late, early = session["gate"][gate]
+            row += [ps(late), ps(early)]
+            report.judge(late <= arguments.latency, f"{gate} at {ps(late)} ps at {session['corner']} "
+                         f"(at most {num(arguments.latency)})")
+        rows.append(row)
+    spread_row = ["spread (late)"]
+    for session in func:
+        late = [session["gate"][gate][0] for gate in REGIONAL_GATES]
+        spread = max(late) - min(late)
+        spread_row += [ps(spread), ""]
         report.judge(spread <= arguments.spread, f"spread {ps(spread)} ps at {session['corner']} "
                      f"(at most {num(arguments.spread)})")
-    header = ["gate"] + [f"{session['corner']} {edge}" for session in found for edge in ("late", "early")]
-    report.table(header, [rows[gate] for gate in gates] + [rows["spread"]])
+    report.add("Arrival of the rising edge in ps at each regional gate's output (GCLK) from the clk_dsp port, func "
+               f"mode (late at most {num(arguments.latency)}, spread of the late arrivals at most "
+               f"{num(arguments.spread)}):")
+    header = ["gate"] + [f"{session['corner']} {edge}" for session in func for edge in ("late", "early")]
+    report.table(header, rows + [spread_row])
+    shift_not_measured(by_mode(found, "shift"), report, "clk_dsp", "these limits for clk_dsp")
+
+
+def netlist_gates(path, module):
+    text = text_of(path)
+    modules = re.findall(r"^module\s+(\w+)", text, re.MULTILINE)
+    if modules != [module]:
+        raise CannotRun(f"{path} defines {', '.join(modules) or 'no module'}, not {module} alone")
+    return len(re.findall(r"^\s*ICG\w*\s+\S+\s*\(", text, re.MULTILINE))
 
 
 def gate_enables(arguments, report):
-    found = sessions(arguments, ("func",))
+    found = sessions(arguments, ("func", "shift"))
+    func, shift = by_mode(found, "func"), by_mode(found, "shift")
     inputs_lines(report, found[0])
-    names = sorted(found[0]["enable"], key=lambda name: (level_of(name) != "top", name))
-    levels = {level_of(name) for name in names}
-    if "top" not in levels or len(levels) != 9:
-        raise CannotRun(f"clock gates found in {len(levels)} of the nine levels' instances")
+    inputs = found[0]["inputs"]
+    slice_gates = netlist_gates(inputs["slice_netlist"], "srx_slice")
+    expected = {"top": netlist_gates(inputs["top_netlist"], "srx_top")}
+    expected.update({level: slice_gates for level in LEVELS[1:]})
+    total = sum(expected.values())
+
+    # Every session lists the same gates, as many in each level as its netlist holds.
+    names = sorted(func[0]["enable"], key=lambda name: (level_of(name) != "top", name))
     for session in found:
-        if sorted(session["enable"]) != sorted(names):
-            raise CannotRun(f"{session['path']} lists other clock gates than {found[0]['path']}")
+        listed = session["enable"] if session["mode"] == "func" else session["test_enable"]
+        counts = {}
+        for name in listed:
+            counts[level_of(name)] = counts.get(level_of(name), 0) + 1
+        for level in LEVELS:
+            if counts.get(level, 0) != expected[level]:
+                raise CannotRun(f"{session['path']} lists {counts.get(level, 0)} clock gates in {level}, not the "
+                                f"{expected[level]} of its netlist")
+        if sorted(listed) != sorted(names):
+            raise CannotRun(f"{session['path']} lists other clock gates than {func[0]['path']}")
+    for session in shift:
+        for name, value in session["test_enable"].items():
+            if value != "1":
+                raise CannotRun(f"{name}/SE is at {value} in shift {session['corner']}, so the gate's enable would "
+                                "gate there, and this check does not time it")
+
+    report.add("Clock gates of each level, counted in its netlist and listed by every session:")
+    report.table(["level", "clock gates"], [["srx_top" if level == "top" else level, expected[level]]
+                                            for level in LEVELS] + [["total", total]])
+
     rows = []
+    worst = {"setup": (math.inf, "-", "-"), "hold": (math.inf, "-", "-")}
     for name in names:
         row = [name]
-        for session in found:
+        least = {"setup": math.inf, "hold": math.inf}
+        for session in func:
             for check, slack in zip(("setup", "hold"), session["enable"][name]):
                 row.append(ps(slack))
                 where = f"{name}/ENA {check} at {session['corner']}"
                 report.judge(math.isfinite(slack), f"{where} is untimed")
                 report.judge(not math.isfinite(slack) or slack >= arguments.min_slack,
                              f"{where} {ps(slack)} ps (at least {num(arguments.min_slack)})")
-        rows.append(row)
-    report.add(f"Slack in ps at the enable (ENA) of each of the {len(names)} clock gates, top and every slice copy:")
-    header = ["clock gate"] + [f"{session['corner']} {check}" for session in found for check in ("setup", "hold")]
-    report.table(header, rows)
+                least[check] = min(least[check], slack)
+                if slack < worst[check][0]:
+                    worst[check] = (slack, name, session["corner"])
+        rows.append(row + [ps(least["setup"]), ps(least["hold"])])
+    report.add(f"Slack in ps at the enable (ENA) of each of the {total} clock gates, func mode "
+               f"(at least {num(arguments.min_slack)}):")
+    header = ["clock gate"] + [f"{session['corner']} {check}" for session in func for check in ("setup", "hold")]
+    report.table(header + ["worst setup", "worst hold"], rows)
+    for check in ("setup", "hold"):
+        slack, name, corner = worst[check]
+        report.add(f"  worst {check}: {ps(slack)} ps at {name} ({corner})")
+    report.add("")
+    report.add(f"Shift mode is not reported: scan_en holds the test enable (SE) of all {total} clock gates at 1 at SS "
+               "and FF, so every gate is open whatever its enable.", "")
 
 
 def adc_skew(arguments, report):
-    found = sessions(arguments, ("func",))
+    found = sessions(arguments, ("func", "shift"))
     inputs_lines(report, found[0])
     rows = []
-    for session in found:
+    for session in by_mode(found, "func"):
         for group in range(8):
             clock = f"clk_adc{group}"
             pins = latencies(session, clock)
             if not any(level_of(pin) == f"u_slice{group}" for pin in pins):
-                raise CannotRun(f"no {clock} flop in u_slice{group} at {session['corner']}")
+                raise CannotRun(f"no {clock} flop in u_slice{group} at {session['corner']} in {session['path']}")
             late = [value for value, _ in pins.values()]
             skew = max(late) - min(late)
             rows.append([session["corner"], clock, len(pins), ps(min(late)), ps(max(late)), ps(skew)])
             report.judge(skew <= arguments.skew, f"{clock} skew {ps(skew)} ps at {session['corner']} "
                          f"(at most {num(arguments.skew)})")
-    report.add("Latency in ps of each converter clock at its flops' clock pins from its port (late edge):")
+    report.add("Latency in ps of each converter clock at its flops' clock pins from its port (late edge), func mode "
+               f"(skew at most {num(arguments.skew)}):")
     report.table(["corner", "clock", "flops", "min", "max", "skew"], rows)
+    shift_not_measured(by_mode(found, "shift"), report, "every clk_adc", "the skew limit for clk_adc")
 
 
 # FLOORPLAN CHECK OUTPUT
@@ -295,10 +408,7 @@ ITEM = re.compile(r"^(PASS|FAIL) (?P<name>[^:]+): (?P<figure>.*?)(?: \(limit (?P
 
 
 def floorplan_items(path, names):
-    path = Path(path)
-    if not path.is_file():
-        raise CannotRun(f"{path} is missing")
-    text = path.read_text()
+    text = text_of(path)
     database = re.search(r"^check (slice|top) on (\S+) \(stage (\S+)\)$", text, re.MULTILINE)
     if not database:
         raise CannotRun(f"{path} names no database")
@@ -445,6 +555,8 @@ def ir_drop(arguments, report):
 
 # CLOCK SLEW LIMIT
 def clock_slew(arguments, report):
+    if not arguments.sdc:
+        raise CannotRun("no constraint file was given")
     limits = []
     for name in arguments.sdc:
         path = Path(name)
@@ -459,8 +571,8 @@ def clock_slew(arguments, report):
     report.add(*[f"  {name}" for name in arguments.sdc], "")
     if limits:
         raise CannotRun(f"{limits[0]} sets a clock-path slew limit, and this check does not measure clock-path slew")
-    report.add("Skipped: no constraint limits the slew on clock paths.",
-               "Sign-off judges the slew at every clock pin against its own limit.", "")
+    report.add("Sign-off judges the slew at every clock pin against its own limit.", "")
+    report.not_applicable = "no constraint limits the slew on clock paths"
 
 
 # BOUNDARY TIMING

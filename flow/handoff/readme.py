@@ -1,0 +1,151 @@
+import os
+import sys
+
+MODES = ("func", "shift")
+CORNERS = (("SS", "0.63 V, 100 C, setup and hold"), ("TT", "0.7 V, 25 C, power and IR drop"),
+           ("FF", "0.77 V, 0 C, hold"))
+
+LEVELS = {
+    "srx_slice": {
+        "level": "slice",
+        "opening": "srx_slice is the slice of Mansfield-SRX, placed eight times in srx_top "
+                   "(u_slice0 to u_slice7).",
+        "layout": "final.gds, the routed layout streamed by KLayout with the kit's cell layouts",
+        "notes": [],
+    },
+    "srx_top": {
+        "level": "top",
+        "opening": "srx_top is the top level of Mansfield-SRX. It holds the eight slices (srx_slice), four "
+                   "fakeregfile_128x64 SRAMs and the logic that they share.",
+        "layout": "final.gds, the routed layout streamed by KLayout with the kit's cell layouts and the slice's "
+                  "GDS. The SRAM cells are empty, because the kit has no layout for them",
+        "notes": [
+            "The netlist and the SPEF stop at the slice instances, whose own netlist, SPEF and Liberty come with "
+            "the slice's hand-off. The timing figures below read the slice through its Liberty view at each "
+            "corner and the SRAM through the kit's one typical view, which the constraints derate by 10%.",
+        ],
+    },
+}
+
+
+def read_summary(path):
+    clocks = []
+    findings = []
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[0] == "clock":
+                clocks.append((words[1], f"{float(words[3]):g}", words[8]))
+            elif words[0] == "check_setup":
+                findings.append(line.split(None, 1)[1].strip())
+            elif words[0] == "worst":
+                figures[words[1]] = float(words[2])
+    return clocks, findings, figures
+
+
+def wrap(text, width=100):
+    lines = []
+    line = ""
+    for word in text.split():
+        if line and len(line) + 1 + len(word) > width:
+            lines.append(line)
+            line = word
+        else:
+            line = f"{line} {word}" if line else word
+    lines.append(line)
+    return "\n".join(lines)
+
+
+def heading(title):
+    return f"{title}\n{'-' * len(title)}"
+
+
+def main():
+    design, folder, sessions = sys.argv[1:4]
+    level = LEVELS[design]
+    views = f"flow/{level['level']}/views.tcl"
+
+    rows = [
+        (f"{design}.gds", "all", "both", level["layout"]),
+        (f"{design}.lef", "all", "both", f"abstract of the final layout, write_abstract_lef in {views}"),
+    ]
+    for corner, _ in CORNERS:
+        rows.append((f"{design}_{corner.lower()}.lib", corner, "func",
+                     f"timing model of the final layout and its SPEF, write_timing_model in {views}"))
+    rows.append((f"{design}.v", "all", "both", "final.v, the netlist of the final layout"))
+    rows.append((f"{design}.spef", "SS, TT, FF", "both", "final.spef, extracted by OpenROAD from the final layout"))
+    for mode in MODES:
+        for corner, _ in CORNERS:
+            rows.append((f"{design}.{mode}.{corner.lower()}.sdc", corner, mode,
+                         f"constraints/{design}.{mode}.sdc with constraints/{design}.common.sdc, resolved on the "
+                         "final layout by flow/handoff/sdc_session.tcl"))
+    rows.append(("readme.txt", "", "", "this list, written by flow/handoff/readme.py"))
+    missing = [row[0] for row in rows[:-1] if not os.path.isfile(os.path.join(folder, row[0]))]
+    if missing:
+        raise SystemExit(f"{folder}: missing {', '.join(missing)}")
+
+    clocks = {}
+    timing = []
+    for mode in MODES:
+        for corner, _ in CORNERS:
+            summary = os.path.join(sessions, f"{design}.{mode}.{corner.lower()}.resolved")
+            clocks[mode], findings, figures = read_summary(summary)
+            timing.append((mode, corner, f"{figures['setup']:.3f}", f"{figures['hold']:.3f}",
+                           " ".join(findings) if findings else "clean"))
+    shift_gaps = any(row[0] == "shift" and "unconstrained" in row[4] for row in timing)
+
+    out = [f"{design} hand-off", "=" * len(f"{design} hand-off"), ""]
+    out.append(wrap(f"{level['opening']} These files were written by make from its final layout, and this "
+                    "readme lists every one of them. They are used with the ASAP7 kit's standard-cell Liberty of "
+                    "the same corner and the kit's LEF and GDS."))
+    out += ["", heading("Files"), ""]
+    width = max(len(row[0]) for row in rows)
+    out.append(f"{'file':{width}}  {'corner':10}  {'mode':5}  made from")
+    for name, corner, mode, source in rows:
+        out.append(f"{name:{width}}  {corner:10}  {mode:5}  {source}")
+    out += ["", heading("Corners and parasitics"), ""]
+    for corner, text in CORNERS:
+        out.append(f"{corner}  {text}")
+    out.append("")
+    out.append(wrap("The kit has one set of extraction rules, so the layout was extracted once, and the one SPEF "
+                    "serves SS, TT and FF alike. Each corner reads it with its own Liberty. There is no separate "
+                    "slow or fast extraction."))
+    out += ["", heading("Constraints"), ""]
+    out.append(wrap("Each SDC stands alone: clocks, uncertainties, case analysis, exceptions, port delays, "
+                    "driving cells, loads and derates, with no source command, proc or file path. It has been read "
+                    "back in OpenSTA only. Times are in ps and capacitances in fF. The project's constraints count the "
+                    "port delays from the clock's arrival at one register near the mean latency of that clock. "
+                    "The resolved files add that arrival to each port delay as a number, so that every delay "
+                    "counts from the clock's edge at its port. The figure holds at the file's own corner only, "
+                    "and every corner has its own SDC. The Liberty views were written in func mode."))
+    for note in level["notes"]:
+        out += ["", wrap(note)]
+    out += ["", heading("Clocks"), ""]
+    out.append(f"{'mode':6} {'clock':10} {'period':>7}  source")
+    for mode in MODES:
+        for name, period, sources in clocks[mode]:
+            out.append(f"{mode:6} {name:10} {period:>7}  {sources.replace(',', ', ')}")
+    out += ["", heading("Timing at hand-off"), ""]
+    out.append(wrap("Worst slack in ps of the final layout with its SPEF and the resolved SDC, in OpenROAD with "
+                    "the kit's Liberty. The project's own constraints gave the same clocks, case analysis, "
+                    "exceptions and slacks (at the worst path and at every port) to within 0.002 ps. The last "
+                    "column is what OpenSTA's check_setup reported."))
+    out.append("")
+    out.append(f"{'mode':6} {'corner':6} {'setup':>10} {'hold':>10}  check_setup")
+    for mode, corner, setup, hold, findings in timing:
+        out.append(f"{mode:6} {corner:6} {setup:>10} {hold:>10}  {findings}")
+    if shift_gaps:
+        out.append("")
+        out.append(wrap("In shift mode OpenSTA passes no rising clock edge through a clock gate whose test "
+                        "enable is held at 1, because in the kit's Liberty a condition on the gate's falling arc "
+                        "disables its default arc. The flops behind the gates are therefore unclocked there, and "
+                        "their endpoints are the unconstrained ones counted above, which the shift figures leave "
+                        "out. The project's flat timing check times them with a copy of the library that drops "
+                        "that condition."))
+    with open(os.path.join(folder, "readme.txt"), "w") as handle:
+        handle.write("\n".join(out) + "\n")
+
+
+if __name__ == "__main__":
+    main()
