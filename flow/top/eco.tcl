@@ -404,23 +404,37 @@ proc route_in_window {window movable rerouted violations refresh} {
 }
 
 # PLACEMENT OF NEW AND RESIZED CELLS
-# Every other cell is locked while the new ones are legalized, so that only their nets are routed again.
+# Every other cell is locked while the new ones are legalized, so that only their nets are routed again. A cell
+# that only changed its threshold voltage keeps its footprint and pins, so it stays locked and out of the route
+# window: on the third pass the setup repair's swaps spread the window over the whole die.
+proc threshold_swap {old new} {
+  set vt_suffix {_ASAP7_75t_(L|R|SL)$}
+  return [expr {[regsub $vt_suffix $old ""] eq [regsub $vt_suffix $new ""]}]
+}
 proc place_changes {masters} {
   global stage
   set block [ord::get_db_block]
   set locked {}
   set changed {}
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name] ||
+        ([dict get $masters $name] ne $master && ![threshold_swap [dict get $masters $name] $master])} {
       lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      continue
+    }
+    if {[dict get $masters $name] ne $master} {
+      incr swapped
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
   puts "$stage: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $locked] locked,\
-    [llength $changed] changed"
+    [llength $changed] changed, $swapped threshold swaps"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
