@@ -340,13 +340,14 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 
 # HAND-OFF CHECK
 # Each mode and corner of both hand-offs in a fresh sta session that reads only the hand-off folders and the kit's
-# Liberty. Its clocks, check_setup findings and worst slacks must match the table in the readme. The top reads the
-# slice through the slice's hand-off.
+# Liberty, once with the edit that the readme gives and once as it stands. Its clocks, check_setup findings and
+# worst slacks must match the table in the readme. The top reads the slice through the slice's hand-off.
 HANDOFF_CHECK := $(CHECKS)/handoff
-HANDOFF_CHECK_RUNS := $(foreach level,slice top,$(foreach mode,func shift,$(addprefix $(level)_$(mode)_,SS TT FF)))
+HANDOFF_CHECK_RUNS := $(foreach level,slice top,$(foreach mode,func shift,$(foreach corner,SS TT FF,\
+  $(addprefix $(level)_$(mode)_$(corner)_,edited kit))))
 define handoff_check_run
-	DESIGN=srx_$$1 MODE=$$2 CORNER=$$3 HANDOFF=$(1) SLICE_HANDOFF=$(SLICE_HANDOFF_DIR) THREADS=$(CHECK_THREADS) \
-	  sta -no_init -no_splash -exit flow/handoff/check.tcl > $(2) 2>&1
+	DESIGN=srx_$$1 MODE=$$2 CORNER=$$3 LIBERTY=$$4 HANDOFF=$(1) SLICE_HANDOFF=$(SLICE_HANDOFF_DIR) \
+	  OUT=$(basename $(2)) THREADS=$(CHECK_THREADS) sta -no_init -no_splash -exit flow/handoff/check.tcl > $(2) 2>&1
 endef
 
 .PHONY: check-handoff check-handoff-broken
@@ -379,7 +380,7 @@ check-handoff-broken:
 	@sed '/^create_clock -name clk_adc /d' $(SLICE_HANDOFF_DIR)/srx_slice.func.ss.sdc > $(BROKEN_HANDOFF)/srx_slice.func.ss.sdc
 	@diff $(SLICE_HANDOFF_DIR)/srx_slice.func.ss.sdc $(BROKEN_HANDOFF)/srx_slice.func.ss.sdc; \
 	  test $$(diff $(SLICE_HANDOFF_DIR)/srx_slice.func.ss.sdc $(BROKEN_HANDOFF)/srx_slice.func.ss.sdc | grep -c '^<') -eq 1
-	@set -- slice func SS; $(call handoff_check_run,$(BROKEN_HANDOFF),$(BROKEN_HANDOFF).log) || true
+	@set -- slice func SS edited; $(call handoff_check_run,$(BROKEN_HANDOFF),$(BROKEN_HANDOFF).log) || true
 	@grep -E '^(srx_|readme:|FAIL|PASS)' $(BROKEN_HANDOFF).log
 	@tail -n 1 $(BROKEN_HANDOFF).log | grep -q '^FAIL: .*clocks differ from the readme'
 

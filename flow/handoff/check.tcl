@@ -1,7 +1,9 @@
 source [file dirname [info script]]/../platform.tcl
+source [file dirname [info script]]/libraries.tcl
 set design $::env(DESIGN)
 set mode $::env(MODE)
 set corner $::env(CORNER)
+set liberty $::env(LIBERTY)
 set suffix [string tolower $corner]
 set folder $::env(HANDOFF)
 sta::set_thread_count $::env(THREADS)
@@ -11,8 +13,9 @@ set expected {}
 set expected_clocks {}
 set handle [open $folder/readme.txt]
 foreach line [split [read $handle] \n] {
-  if {[regexp {^(func|shift)\s+(SS|TT|FF)\s+(\S+)\s+(\S+)\s+(.*)$} $line -> row_mode row_corner setup hold findings]} {
-    if {$row_mode eq $mode && $row_corner eq $corner} {
+  if {[regexp {^(func|shift)\s+(SS|TT|FF)\s+(edited|kit)\s+(\S+)\s+(\S+)\s+(.*)$} $line -> row_mode row_corner \
+      row_liberty setup hold findings]} {
+    if {$row_mode eq $mode && $row_corner eq $corner && $row_liberty eq $liberty} {
       set expected [dict create setup $setup hold $hold findings $findings]
     }
   } elseif {[regexp {^(func|shift)\s+(\S+)\s+([0-9.]+)\s+(.+)$} $line -> row_mode name period sources]} {
@@ -23,7 +26,7 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 if {![dict size $expected] || ![llength $expected_clocks]} {
-  error "$folder/readme.txt has no timing row or no clock for $mode at $corner"
+  error "$folder/readme.txt has no timing row or no clock for $mode at $corner with the $liberty Liberty"
 }
 set expected_clocks [lsort $expected_clocks]
 
@@ -44,13 +47,7 @@ foreach command {get_clocks get_ports get_pins get_cells get_nets get_lib_cells}
 }
 
 # KIT AND HAND-OFF
-foreach lib [liberty_files $corner] {
-  read_liberty $lib
-}
-if {$design eq "srx_top"} {
-  read_liberty $sram_lib
-  read_liberty $::env(SLICE_HANDOFF)/srx_slice_$suffix.lib
-}
+read_handoff_libraries $corner $liberty $::env(OUT) $::env(SLICE_HANDOFF)/srx_slice_$suffix.lib
 read_verilog $folder/$design.v
 link_design $design
 read_spef $folder/$design.spef
@@ -77,7 +74,8 @@ set hold [sta::worst_slack -min]
 
 # VERDICT
 # The readme gives slack to 0.001 ps.
-puts [format "%s %s %s: worst setup %.3f ps, hold %.3f ps, check_setup %s" $design $mode $corner $setup $hold $findings]
+puts [format "%s %s %s %s: worst setup %.3f ps, hold %.3f ps, check_setup %s" $design $mode $corner $liberty $setup \
+  $hold $findings]
 puts [format "readme: worst setup %s ps, hold %s ps, check_setup %s" \
   [dict get $expected setup] [dict get $expected hold] [dict get $expected findings]]
 puts "clocks: [join $clocks {; }]"

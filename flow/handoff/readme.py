@@ -1,7 +1,9 @@
 import os
+import re
 import sys
 
 MODES = ("func", "shift")
+LIBERTIES = (("edited", "resolved"), ("kit", "kit"))
 CORNERS = (("SS", "0.63 V, 100 C, setup and hold"), ("TT", "0.7 V, 25 C, power and IR drop"),
            ("FF", "0.77 V, 0 C, hold"))
 
@@ -89,11 +91,28 @@ def main():
     timing = []
     for mode in MODES:
         for corner, _ in CORNERS:
-            summary = os.path.join(sessions, f"{design}.{mode}.{corner.lower()}.resolved")
-            clocks[mode], findings, figures = read_summary(summary)
-            timing.append((mode, corner, f"{figures['setup']:.3f}", f"{figures['hold']:.3f}",
-                           " ".join(findings) if findings else "clean"))
-    shift_gaps = any(row[0] == "shift" and "unconstrained" in row[4] for row in timing)
+            found = {}
+            for liberty, suffix in LIBERTIES:
+                summary = os.path.join(sessions, f"{design}.{mode}.{corner.lower()}.{suffix}")
+                mode_clocks, findings, figures = read_summary(summary)
+                found[liberty] = (mode_clocks, f"{figures['setup']:.3f}", f"{figures['hold']:.3f}",
+                                  " ".join(findings) if findings else "clean")
+                timing.append((mode, corner, liberty) + found[liberty][1:])
+            clocks[mode] = found["edited"][0]
+            # The text below says that the edit changes nothing in func mode.
+            if mode == "func" and found["edited"] != found["kit"]:
+                raise SystemExit(f"{design} func {corner}: the edited and the kit's Liberty give different clocks, "
+                                 "slacks or findings")
+
+    # Unconstrained endpoints in shift mode
+    unconstrained = {liberty: set() for liberty, _ in LIBERTIES}
+    for mode, corner, liberty, setup, hold, findings in timing:
+        if mode == "shift":
+            match = re.search(r"There (?:are|is) (\d+) unconstrained endpoints?\.", findings)
+            unconstrained[liberty].add(int(match.group(1)) if match else 0)
+    if min(unconstrained["kit"]) <= max(unconstrained["edited"]):
+        raise SystemExit(f"{design} shift: the kit's Liberty leaves no more endpoints unconstrained than the edited")
+    counts = {liberty: " or ".join(str(count) for count in sorted(values)) for liberty, values in unconstrained.items()}
 
     out = [f"{design} hand-off", "=" * len(f"{design} hand-off"), ""]
     out.append(wrap(f"{level['opening']} These files were written by make from its final layout, and this "
@@ -118,7 +137,10 @@ def main():
                     "port delays from the clock's arrival at one register near the mean latency of that clock. "
                     "The resolved files add that arrival to each port delay as a number, so that every delay "
                     "counts from the clock's edge at its port. The figure holds at the file's own corner only, "
-                    "and every corner has its own SDC. The Liberty views were written in func mode."))
+                    "and every corner has its own SDC. The register was chosen with the SPEF read, among every flop "
+                    "of the clock including those behind clock gates, so the arrivals were timed with the edited "
+                    "Liberty that is described under Timing at hand-off. The Liberty views were written in func "
+                    "mode."))
     for note in level["notes"]:
         out += ["", wrap(note)]
     out += ["", heading("Clocks"), ""]
@@ -127,22 +149,36 @@ def main():
         for name, period, sources in clocks[mode]:
             out.append(f"{mode:6} {name:10} {period:>7}  {sources.replace(',', ', ')}")
     out += ["", heading("Timing at hand-off"), ""]
-    out.append(wrap("Worst slack in ps of the final layout with its SPEF and the resolved SDC, in OpenROAD with "
-                    "the kit's Liberty. The project's own constraints gave the same clocks, case analysis, "
-                    "exceptions and slacks (at the worst path and at every port) to within 0.002 ps. The last "
-                    "column is what OpenSTA's check_setup reported."))
+    out.append(wrap("Worst slack in ps of the final layout with its SPEF and the resolved SDC, in OpenROAD. The "
+                    "rows marked edited read the kit's Liberty with the one edit given below, and those marked kit "
+                    "read the kit's files as they stand. The edited rows time every flop and are the hand-off's "
+                    "figures. With the edited files, the project's own constraints gave the same clocks, case "
+                    "analysis, exceptions and slacks (at the worst path and at every port) to within 0.002 ps. The "
+                    "last column is what OpenSTA's check_setup reported."))
     out.append("")
-    out.append(f"{'mode':6} {'corner':6} {'setup':>10} {'hold':>10}  check_setup")
-    for mode, corner, setup, hold, findings in timing:
-        out.append(f"{mode:6} {corner:6} {setup:>10} {hold:>10}  {findings}")
-    if shift_gaps:
-        out.append("")
-        out.append(wrap("In shift mode OpenSTA passes no rising clock edge through a clock gate whose test "
-                        "enable is held at 1, because in the kit's Liberty a condition on the gate's falling arc "
-                        "disables its default arc. The flops behind the gates are therefore unclocked there, and "
-                        "their endpoints are the unconstrained ones counted above, which the shift figures leave "
-                        "out. The project's flat timing check times them with a copy of the library that drops "
-                        "that condition."))
+    out.append(f"{'mode':6} {'corner':6} {'Liberty':7} {'setup':>10} {'hold':>10}  check_setup")
+    for mode, corner, liberty, setup, hold, findings in timing:
+        out.append(f"{mode:6} {corner:6} {liberty:7} {setup:>10} {hold:>10}  {findings}")
+    out.append("")
+    out.append(wrap("In shift mode scan_en holds the test enable (SE) of every clock gate at 1. In the kit's "
+                    "sequential Liberty each clock gate (ICG cells) has a falling arc from CLK to GCLK with the "
+                    "condition below, which is then always true. OpenSTA disables a cell's unconditional arcs while "
+                    "a conditional arc between the same pins is true. The gate's only rising arc from CLK to GCLK "
+                    "is unconditional, so no rising clock edge passes a clock gate."))
+    out.append("")
+    out.append('    when : "(ENA) + (!ENA * SE)";')
+    out.append("")
+    out.append(wrap("With the kit's files as they stand, the flops behind the clock gates are therefore unclocked "
+                    f"in shift mode. OpenSTA's check_setup reports {counts['kit']} unconstrained endpoints in the "
+                    f"kit rows for shift mode, against {counts['edited']} in the edited rows, and the kit rows' "
+                    "slacks leave out every path to or from those flops. The edited rows time them with the same "
+                    "SDC."))
+    out.append("")
+    out.append(wrap("The edited files are copies of the three sequential files of the corner "
+                    "(asap7sc7p5t_SEQ_LVT, _RVT and _SLVT, each _<corner>_nldm_220123.lib) with that line deleted "
+                    "from every timing group of type combinational_fall that holds it. Nothing else is changed, "
+                    "and the kit's other files are read as they are. In func mode SE is held at 0, the condition "
+                    "is not constant, and both give the same figures."))
     with open(os.path.join(folder, "readme.txt"), "w") as handle:
         handle.write("\n".join(out) + "\n")
 
