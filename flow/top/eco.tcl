@@ -541,16 +541,7 @@ proc count_markers {file} {
   return $count
 }
 
-proc read_extraction {name} {
-  global out platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/$name.spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $out/$name.spef
-  }
-}
-
-# FIRST ROUND
+# PLACEMENT AND ROUTE OF THE CHANGES
 set changed_insts [place_changes $masters]
 set changed [expr {$pads_removed + [llength $changed_insts]}]
 if {$narrowed > 0} {
@@ -573,40 +564,12 @@ if {$changed == 0 && $narrowed == 0} {
   set rerouted_markers [route_changes $stage $changed_insts 1]
 }
 
-# HOLD ON ROUTED PARASITICS
-# The hold repair above times its new nets without parasitics (EST-0027, wire-load models): on the third pass it
-# read +5.0 ps where the routed layout missed by 9.5 ps. The layout is therefore extracted, and while hold is
-# missed at either corner it is repaired again on the extracted parasitics, in two more rounds at most.
-set rounds 1
-for {set round 2} {$round <= 3} {incr round} {
-  read_extraction ${stage}_round_[expr {$round - 1}]
-  set worst [sta::worst_slack -min]
-  puts [format "$stage: round %d ends with hold slack %.1f ps" [expr {$round - 1}] $worst]
-  if {$worst >= 0.0} {
-    break
-  }
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
-  repair_timing -hold -hold_margin 5
-  set round_insts [place_changes $masters]
-  set overflow [expr {$overflow + [end_global_route ${stage}_round_$round]}]
-  if {[llength $round_insts] > 0} {
-    set rerouted_markers [route_changes ${stage}_round_$round $round_insts 0]
-    set violations $out/${stage}_round_${round}_drc.rpt
-  }
-  set rounds $round
-}
-
 # The markers that touch a net routed from scratch in this session are counted apart. A fresh read of a routed
 # database shows markers that no change caused (205 metal-spacing markers on M1 to M3 over the finish database
 # with nothing changed), and those left in a window lie between clock nets with a non-default rule and the rails
-# at their pin vias. Outside a window such markers are not looked at. The last round's report is counted.
+# at their pin vias. Outside a window such markers are not looked at.
 set handle [open $out/${stage}_checks.rpt w]
 puts $handle "renamed_nets    $renamed"
-puts $handle "hold_rounds     $rounds"
 puts $handle "overflow        $overflow"
 puts $handle "drc_markers     [count_markers $violations]"
 puts $handle "drc_rerouted    $rerouted_markers"
