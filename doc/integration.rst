@@ -470,9 +470,11 @@ into every arc.
 Known limits
 ------------
 
-* The top is not signed off. The verdict on the rebuilt layout is pending
-  (measured on the final layout: see runs/top_signoff_3.rst). The slice is
-  signed off (SIGNOFF PASS, runs/slice_final.rst).
+* The top is not signed off. Its third layout failed sign-off on hold and
+  clock slew at the preset broadcast registers (runs/top_signoff_3.rst), and
+  the fourth, built with the fix in the tree stage, has not had its sign-off
+  run (runs/top_signoff_4.rst). The slice is signed off (SIGNOFF PASS,
+  runs/slice_final.rst).
 * The SRAM has only a typical timing view, so SS and FF timing through it
   carries a 10% derate, and every figure that depends on it is an estimate.
   The PDK has no layout for it, so the GDS holds empty SRAM cells, and the
@@ -483,8 +485,10 @@ Known limits
 * In shift mode ``scan_en`` holds every clock gate's test enable high. The
   kit's Liberty models the gate so that OpenSTA then passes no edge through
   it, and a timing tool that does the same leaves the flops behind the gates
-  untimed in shift mode (640 endpoints in the slice, 6,389 in the top). Our
-  flow times them with the test enable held at the flops instead.
+  untimed in shift mode (640 endpoints in the slice, 6,389 in the top). The
+  hand-off's constraints and figures were made with the kit's sequential
+  Liberty edited so that the gate passes the clock, and its readme gives
+  that edit and the figures both ways.
 * The timing models cover func mode only. Shift mode is timed from the
   netlists, the SPEF and the shift constraints.
 * Only shift is constrained in test mode. Capture on ``scan_clk`` is not
@@ -493,7 +497,8 @@ Known limits
   output as met where flat timing of both levels misses it. Our flat check
   of both levels judges this (measured on the final layout: see
   runs/top_signoff_3.rst).
-* On the previous layout the top's static drop in the west head, at the
-  preset SRAM, exceeded its 2% share (runs/top_signoff_2.rst), and the grid
-  there has not changed.
+* In shift mode the scan clock reaches each slice's two clock pins along
+  separate paths, and flat timing of both levels misses hold at FF inside
+  the slices on the first stage of their converter-domain synchronizers
+  (runs/top_signoff_3.rst). The views cannot show it.
 * ``TAPS`` is 2. The ``ID`` register reports it.

@@ -243,3 +243,12 @@ is the placed cell area with taps, without macros.
      - 0
      - 0 router markers; 0 judged in the deck (198 windows)
      - 5,652.3 (sign-off)
+   * - `top_signoff_4 <top_signoff_4.rst>`_
+     - top, 2
+     - fourth pass from the tree stage (gate copies), ECO stage, GDS, whole sign-off run
+     - +10.2 (flat, func SS)
+     - 0
+     - -1.9 (sign-off, shift FF, one input port); flat across levels -13.6 (shift FF, inside the slices)
+     - 0
+     - 0 router markers; 0 judged in the deck (198 windows)
+     - not read
