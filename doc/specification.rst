@@ -1081,10 +1081,10 @@ hold with 10 ps. The slice's timing view reads the hold of its outputs 4 to
 8 ps more kindly than flat timing, so the hold repairs derate the slices'
 early delays to 0.78 (about 20 ps at FF on a 116 ps clock-to-output arc).
 The scan flop's hold check on SI has an arc without a condition, so the
-chains' hops are repaired in both modes. The ECO stage's hold repair times
-its new nets without parasitics, so the routed layout is extracted after it
-and repaired again on the extracted parasitics, in up to two more rounds,
-while hold is missed at either corner. Chain 16 takes the flops of one
+chains' hops are repaired in both modes. The ECO stage repairs hold once in
+each mode's session, on the extracted parasitics of the stage before. Its
+new nets are timed without parasitics, so a further round needs a session
+of its own, which the flow does not yet have. Chain 16 takes the flops of one
 clock net (the trunk, a regional gate or a synthesized gate) as one run,
 so that only 36 hops cross between trees.
 
@@ -1093,6 +1093,7 @@ before routing, the regional gates were latest at 239.1 ps at SS and
 148.3 ps at FF, within 1.4 and 1.5 ps of each other, against 260 and 25 ps.
 The top's own flops were clocked 470 to 515 ps after the port at SS, and the
 repair added 512 hold buffers in functional mode and 662 in shift mode,
-against 5,766 and 391 before the chains ran by clock net. The figures
-across both levels on the final layout are in the run records
-(``top_signoff_3``).
+against 5,766 and 391 before the chains ran by clock net. With the gate
+copies (fourth pass) the tree stage read a skew of 43.1 ps at SS across
+both levels, and the final layout 65.9 ps at SS and 70.1 ps at FF, with
+``clk_dsp`` at most 515.6 ps after the port (``top_signoff_4``).
