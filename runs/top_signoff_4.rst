@@ -1,17 +1,20 @@
-Top: fourth pass, gate copies in the tree and hold rounds in the ECO stage
-=========================================================================
+Top: fourth pass, gate copies in the tree stage
+==============================================
 
 The third pass (``top_signoff_3``) failed sign-off at the ``preset_data``
 flops: hold by 9.5 ps at FF in both modes and clock slew 75.6 ps at TT. This
 pass keeps the placement of the third (the same synthesis, floorplan and
 placed database) and builds the top again from the tree stage, with the
-stage scripts of commit 7265853, on 8 threads: tree, shift, route, finish
-and ECO stages, then GDS and views. Then ``signoff run signoff/srx_top.toml
---record -j 11`` (signoff 1.6d) ran whole on the final layout, with the
-pending list of the third pass (rows for ``slack`` and ``clocks``):
-SIGNOFF FAIL, 27 checks passed, in 24 minutes; ``clocks`` failed and ``slack`` was open. The shift session of the ECO stage ran
-with ``flow/top/eco.tcl`` of commit 537b232; the next commit only keeps
-threshold swaps out of the route window, and that session made none.
+stage scripts of commit 0eb5e67, on 8 threads: tree, shift, route, finish
+and ECO stages, then GDS and views. The tree, shift, route and finish stages
+ran with the scripts of commit bf9f9cf, which are the same for those
+stages. Then ``signoff run signoff/srx_top.toml --record -j 11`` (signoff
+1.6d) ran whole on the final layout, with one pending row for ``slack`` and
+one for ``clocks`` (causes of the third pass): SIGNOFF FAIL, 27 checks
+passed, in 24 minutes; ``clocks`` failed and ``slack`` was open. The layout
+below is ``build/top/final.odb``.
+
+.. image:: top_final_4.png
 
 Cause and fix
 -------------
@@ -32,13 +35,9 @@ this placement that gave two copies of the preset gate (16, 1 and 5 flops)
 and one copy of the preset index gate (``_54698_``). The copies share the
 gate's enable.
 
-The ECO stage's hold repair times its new nets without parasitics
-(``EST-0027``): on the third pass it read +5.0 ps where the routed layout
-missed by 9.5 ps. The stage now extracts the routed layout after its first
-round and repairs hold again on the extracted parasitics, in up to two more
-rounds, while either corner misses. Each round legalizes only its own cells
-and routes them in a window, or over the whole die when the window would
-exceed half the core.
+The ECO stage keeps one hold round a session; a second round in the same
+session was tried and is described under ECO stage below. Cells that only
+change their threshold voltage now stay locked and out of its route window.
 
 Clock tree
 ----------
