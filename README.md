@@ -175,10 +175,12 @@ counts as signed off.
 make signoff                # both levels to GDS and hand-off views, the sign-off command on each,
                             # the scan shift benches and the project's own checks
 make slice-backend          # slice: synthesis to GDS, views and its scan shift bench
-make slice-handoff          # slice: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC in build/slice/handoff
 make top-backend            # top: synthesis to GDS (with the ECO stage), views and hand-off in build/top/handoff
+make handoff                # both levels: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, and SDC resolved
+                            # for each mode and corner, with a readme, in build/<level>/handoff
 make checks                 # own checks on the final databases (flat timing, clocks, SLVT, IR, ...)
 make checks-selftest        # each own check on a bad input, where it must fail
+make reports-record         # copies the clock and gate-enable reports into runs/reports/
 make top-scan-sim           # shift through all 18 chains of both levels' final netlists
 bash .ci/run                # the test command: model tests, bench and mutants, four-state run, slice
                             # flow through global placement, early sign-off, floorplan check
