@@ -52,7 +52,7 @@ FLAT_DATA ?= $(FLAT)
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 FLAT_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_SLICE_NETLIST) $(CHECK_SLICE_SPEF)
 FLAT_STEMS = $(addprefix $(FLAT_DATA)/,$(FLAT_SESSIONS))
-SESSION_SCRIPTS := flow/checks/flat_setup.tcl flow/checks/spef_join.tcl flow/platform.tcl
+SESSION_SCRIPTS := flow/checks/flat_setup.tcl flow/gated_liberty.tcl flow/checks/spef_join.tcl flow/platform.tcl
 session_mode = $(word 1,$(subst _, ,$(1)))
 
 $(FLAT)/%.hash: FORCE

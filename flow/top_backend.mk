@@ -12,7 +12,7 @@ TOP_SDC_FILES ?= $(TOP_SDC) constraints/srx_top.common.sdc
 TOP_SHIFT_SDC := constraints/srx_top.shift.sdc
 TOP_CTS_IN ?= $(T)/trunk.odb
 TOP_BACKEND_THREADS ?= 8
-TOP_BACKEND_COMMON := $(FLOW_COMMON) flow/slice/corners.tcl flow/top/corners.tcl flow/top/tree_report.tcl \
+TOP_BACKEND_COMMON := $(FLOW_COMMON) flow/slice/corners.tcl flow/top/corners.tcl flow/top/tree_report.tcl flow/gated_liberty.tcl \
   flow/top/tree_build.tcl
 
 # The slice as the top sees it: its routed views and its GDS

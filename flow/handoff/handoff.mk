@@ -35,7 +35,7 @@ $$($(1)_HANDOFF_VIEWS): $(2)/%: $(5)/%
 	cp $$< $$@
 
 $(3)/$(1).%.original $(2)/$(1).%.sdc: $(4).odb $(4).spef $$(wildcard constraints/$(1).*.sdc) flow/handoff/sdc_session.tcl \
-  flow/handoff/summary.tcl flow/handoff/libraries.tcl flow/checks/flat_setup.tcl $$(FLOW_COMMON) $(7)
+  flow/handoff/summary.tcl flow/handoff/libraries.tcl flow/checks/flat_setup.tcl flow/gated_liberty.tcl $$(FLOW_COMMON) $(7)
 	@mkdir -p $(2) $(3)
 	$$(call run_log,$$($(1)_HANDOFF_SESSION) LIBERTY=edited SDC=constraints/$(1).$$(call handoff_mode,$$*).sdc \
 	  SUMMARY=$(3)/$(1).$$*.original.part RESOLVED=$(2)/$(1).$$*.sdc.part $$(OPENROAD) flow/handoff/sdc_session.tcl,$(3)/$(1).$$*.original.log)

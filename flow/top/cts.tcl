@@ -375,6 +375,8 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL -clk_nets $tree_nets \
   -sink_clustering_enable -repair_clock_nets
 set ::clock_tree_built 1
+# The SDC is read again on the built tree's estimated wires, as sign-off reads it on the routed ones.
+estimate_parasitics -placement
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_top_tree $out/cts_tree_built.rpt

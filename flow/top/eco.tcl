@@ -2,10 +2,7 @@ source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 set mode $::env(MODE)
 set stage eco_$mode
-open_top_corners $::env(IN)
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(SPEF)
-}
+open_top_corners $::env(IN) $::env(SPEF)
 set block [ord::get_db_block]
 report_timing_summary $out/${stage}_before_repair.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${stage}_electrical_before.rpt

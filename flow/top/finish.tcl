@@ -1,9 +1,6 @@
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
-open_top_corners $::env(IN)
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(SPEF)
-}
+open_top_corners $::env(IN) $::env(SPEF)
 report_timing_summary $out/finish_before_repair.rpt
 
 # SETUP REPAIR ON EXTRACTED PARASITICS

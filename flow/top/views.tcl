@@ -20,6 +20,8 @@ set ::env(SDC) $out/sdc_$suffix/srx_top.func.sdc
 read_views $corner
 read_db $::env(IN)
 set ::clock_tree_built 1
+# Parasitics before the constraints, as sign-off reads them, and again after them for the port loads.
+read_spef $::env(SPEF)
 read_constraints
 read_spef $::env(SPEF)
 
