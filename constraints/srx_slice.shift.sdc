@@ -18,3 +18,12 @@ set_input_delay {*}$scan -max 4000 $inputs
 set_input_delay {*}$scan -min 0 $inputs
 set_output_delay {*}$scan -max 4000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
+
+# SYNCHRONIZER INPUTS
+# scan_en holds SE high at every flop, so each flop takes SI and none takes its D input. The synchronizers' first
+# stages are the flops whose D input comes from the other clock pin's tree. At the top the two pins take scan_clk
+# through separate trees, and the derates on those trees cost each of these paths about 28 ps of hold at FF, more
+# than the slice's margin; since no flop captures D in this mode, their hold is false here. make
+# check-shift-d-inputs proves for every flop named here that it takes SE from scan_en through buffers alone and that
+# its cell ignores D while SE is high.
+set_false_path -hold -to [get_pins u_buffer.u_*_sync.stage*/D]

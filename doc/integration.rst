@@ -498,7 +498,10 @@ Known limits
   of both levels judges this (measured on the final layout: see
   runs/top_signoff_3.rst).
 * In shift mode the scan clock reaches each slice's two clock pins along
-  separate paths, and flat timing of both levels misses hold at FF inside
-  the slices on the first stage of their converter-domain synchronizers
-  (runs/top_signoff_3.rst). The views cannot show it.
+  separate paths, which part at the scan clock's port gate. The slice's
+  shift constraints therefore leave out the hold of the D inputs of its
+  synchronizers' first stages, the only paths between its two clock trees,
+  since every flop takes SI while ``scan_en`` is high (specification, Scan
+  chains of the slice). Capture on ``scan_clk`` is not constrained (see
+  above); there these paths are crossings, as in functional mode.
 * ``TAPS`` is 2. The ``ID`` register reports it.

@@ -579,6 +579,25 @@ is the length of chain d, and the flop at position i (1 next to
 the lengths and the order. At T = 2 they are 1,886 flops (chain 0) and 706
 flops (chain 1).
 
+In shift mode ``scan_en`` holds SE high at every flop, so each flop takes SI
+and none takes its D input. The synchronizers' first stages are the only
+flops whose D input comes from the other clock pin's tree, and no chain
+crosses between the trees. At the top the two pins take ``scan_clk``
+through separate trees: on the fourth pass the slice's two trees part at
+the scan clock's port gate, and the 5% derates on about 200 ps of separate
+path on each side cost each crossing 54 to 58 ps of hold at FF in total
+(from 12 to 44 ps a side). The slice's own margins on these D inputs are
+18.4 ps (``clk_adc`` to ``clk_dsp``) and 30.3 ps (the other way). In flat
+timing of the fourth pass's final layout every slice failed on one side or
+both (worst -13.6 ps), and the two sides' slacks summed to -4.9 to -9.7 ps
+in each slice, so no delay at the ``clk_adc`` pin could meet both. Their hold is false in shift
+mode: the slice's shift constraints name the D inputs of
+``u_buffer.u_*_sync.stage*`` (14 flops), and the check
+``shift-d-inputs`` proves for each that SE comes from ``scan_en`` through
+buffers alone and that the cell's next state does not depend on D while SE
+is high. Setup stays timed. With these D inputs left out, the worst flat
+shift-mode hold at FF on the fourth pass was +6.2 ps, on a sample input.
+
 Port budgets of the slice
 -------------------------
 
@@ -940,6 +959,11 @@ if each check fails for that reason.
    * - static IR drop
      - the slice's drop and the top's drop under the slices, per rail
      - 3%
+   * - shift-mode D inputs
+     - every flop that the slice's shift-mode false paths name: its SE pin on
+       ``scan_en`` through buffers alone, and its cell's next state (Liberty)
+       free of D while SE is high
+     - all
 
 Flat timing reads both netlists, links the top and reads the top's SPEF once
 and the slice's SPEF once for each of ``u_slice0`` to ``u_slice7``. Each mode

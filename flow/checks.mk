@@ -132,7 +132,7 @@ define judge
 endef
 
 CHECK_NAMES := flat-timing clock-insertion regional-gates gate-enables adc-skew slvt-share utilization ir-drop \
-  clock-slew boundary-timing fourstate handoff
+  clock-slew boundary-timing shift-d-inputs fourstate handoff
 .PHONY: checks $(addprefix check-,$(CHECK_NAMES)) checks-selftest
 
 check-flat-timing: flat-sessions-tried
@@ -164,6 +164,13 @@ check-ir-drop:
 
 check-clock-slew:
 	$(call judge,clock-slew,--sdc $(CLOCK_SLEW_SDC))
+
+# The slice's shift-mode false paths to D inputs, against its final netlist and the kit's cell functions
+SHIFT_D_SDC ?= constraints/srx_slice.shift.sdc
+SHIFT_D_LIBERTY ?= $(filter-out %_FAKE.lib %SRAM_FF_nldm_211120.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/*_FF_*.lib*))
+check-shift-d-inputs:
+	$(call judge,shift-d-inputs,--sdc $(SHIFT_D_SDC) --netlist $(CHECK_SLICE_NETLIST) --port scan_en \
+	  --liberty $(SHIFT_D_LIBERTY))
 
 check-boundary-timing: boundary-sessions-tried
 	$(call judge,boundary-timing,--tolerance $(BOUNDARY_TOLERANCE_PS) \
@@ -265,6 +272,8 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 	@sed '/"name": "drop\/VDD"/,/"text"/ s/"text": "[0-9.]*/"text": "unreadable/' $(CHECK_SLICE_SIGNOFF)/report.json \
 	  > $(SELFTEST)/ir_slice/report.json
 	@{ cat constraints/srx_top.func.sdc; echo 'set_max_transition -clock_path 60 [all_clocks]'; } > $(SELFTEST)/slew.sdc
+	@perl -0pe 's/(u_arm_sync\.stage\[0\]\[0\]\$$_DFF_P_ +\([^;]*?\.SE\()[^)]*\)/$${1}scan_tied_low)/' \
+	  $(CHECK_SLICE_NETLIST) > $(SELFTEST)/se_tied.v
 	@id=$$(sed -n 's/^\*\([0-9]*\) u_slice3$$/\1/p' $(CHECK_TOP_SPEF)); \
 	  awk -v RS= -v ORS='\n\n' -v pin="*I *$$id:dec_out[0] " 'index($$0, "\n" pin) == 0' $(CHECK_TOP_SPEF) \
 	  > $(SELFTEST)/unjoined.spef
@@ -314,6 +323,7 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 	expect ir_unreadable ir-drop 'cannot run, .*unparsed drop/VDD' CHECK_SLICE_SIGNOFF=$(SELFTEST)/ir_slice; \
 	expect slew_limit clock-slew 'cannot run, .*slew.sdc:[0-9]* sets a clock-path slew limit' \
 	  CLOCK_SLEW_SDC=$(SELFTEST)/slew.sdc; \
+	expect se_not_scan_en shift-d-inputs 'SE from net .scan_tied_low' CHECK_SLICE_NETLIST=$(SELFTEST)/se_tied.v; \
 	expect slew_missing clock-slew 'cannot run, .*absent.sdc is missing' CLOCK_SLEW_SDC=$(SELFTEST)/absent.sdc; \
 	expect boundary_class boundary-timing 'cannot run, .*views_func_FF.txt has no pin of class to_gather' \
 	  BOUNDARY_DATA=$(SELFTEST)/boundary_class; \

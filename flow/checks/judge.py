@@ -720,6 +720,114 @@ def boundary_timing(arguments, report):
     report.add("", "Parasitics:", *notes, "")
 
 
+# SHIFT-MODE D INPUTS
+# A shift-mode false path to D inputs holds only where the flop cannot take D in that mode: its cell's next state
+# must not depend on D while SE is high, and its SE pin must be on the scan_en port through buffers alone.
+def verilog_instances(text):
+    found = {}
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        cell, name, body = match.groups()
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", body))
+        found[name.lstrip("\\")] = (cell, {pin: net.strip().lstrip("\\").strip() for pin, net in pins.items()})
+    return found
+
+
+def liberty_cells(paths):
+    cells = {}
+    for path in paths:
+        if not Path(path).is_file():
+            raise CannotRun(f"{path} is missing")
+        opener = __import__("gzip").open if str(path).endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for match in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", text):
+            start = match.end()
+            end = text.find("\n  cell", start)
+            body = text[start:end if end > 0 else len(text)]
+            outputs = set(re.findall(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?direction\s*:\s*output", body))
+            state = re.search(r"next_state\s*:\s*\"([^\"]+)\"", body)
+            cells[match.group(1)] = (outputs, state.group(1) if state else None)
+    return cells
+
+
+def ignores_d(expression):
+    names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
+    if "SE" not in names or "D" not in names:
+        return False
+    python = expression.replace("!", " not ").replace("*", " and ").replace("+", " or ")
+    others = [name for name in names if name not in ("SE", "D")]
+    for bits in range(2 ** len(others)):
+        values = {name: bool(bits >> index & 1) for index, name in enumerate(others)}
+        values["SE"] = True
+        results = {eval(python, {}, dict(values, D=d)) for d in (False, True)}
+        if len(results) > 1:
+            return False
+    return True
+
+
+def sdc_d_patterns(path):
+    text = re.sub(r"\\\n", " ", text_of(path))
+    patterns = []
+    for number, line in enumerate(text.splitlines(), 1):
+        code = line.split("#", 1)[0]
+        if not re.match(r"\s*set_false_path\b", code) or "-to" not in code:
+            continue
+        for words in re.findall(r"\[get_pins\s+([^\]]+)\]", code):
+            for word in words.replace("{", " ").replace("}", " ").split():
+                if not word.endswith("/D"):
+                    raise CannotRun(f"{path}:{number}: '{word}' is not a D input, which this check does not judge")
+                patterns.append((f"{path}:{number}", word[:-2]))
+    return patterns
+
+
+def glob_match(pattern, name):
+    return re.fullmatch("".join(".*" if c == "*" else "." if c == "?" else re.escape(c) for c in pattern), name)
+
+
+def shift_d_inputs(arguments, report):
+    patterns = sdc_d_patterns(arguments.sdc[0])
+    if not patterns:
+        report.not_applicable = f"{arguments.sdc[0]} sets no false path to a D input"
+        return
+    if not arguments.liberty:
+        raise CannotRun("no Liberty file was given")
+    instances = verilog_instances(text_of(arguments.netlist))
+    if not instances:
+        raise CannotRun(f"{arguments.netlist} holds no instance")
+    cells = liberty_cells(arguments.liberty)
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        outputs = cells.get(cell, (set(), None))[0]
+        for pin, net in pins.items():
+            if pin in outputs:
+                drivers[net] = (name, cell, pins)
+    report.add(f"Constraints: {arguments.sdc[0]}", f"Netlist: {arguments.netlist}", "")
+    rows = []
+    for site, pattern in patterns:
+        matched = sorted(name for name in instances if glob_match(pattern, name))
+        report.judge(bool(matched), f"{site}: {pattern}/D names no flop")
+        for name in matched:
+            cell, pins = instances[name]
+            state = cells.get(cell, (set(), None))[1]
+            ignored = bool(state) and ignores_d(state)
+            function = f"{'ignores' if ignored else 'takes'} D: {state}"
+            report.judge(ignored, f"{name}: {cell} takes D while SE is high ({state})")
+            net, path, reached = pins.get("SE", ""), [], False
+            for _ in range(32):
+                if net == arguments.port:
+                    reached = True
+                    break
+                driver = drivers.get(net)
+                if driver is None or not re.match(r"(BUF|HB)", driver[1]) or "A" not in driver[2]:
+                    break
+                path.append(driver[0])
+                net = driver[2]["A"]
+            source = f"{arguments.port} through {len(path)} buffers" if reached else f"net '{net}' (no buffer chain to {arguments.port})"
+            report.judge(reached, f"{name}: SE from {source}")
+            rows.append([name, cell, function, source])
+    report.table(["flop", "cell", "next state (Liberty)", "SE"], rows)
+
+
 CHECKS = {
     "flat-timing": ("Flat timing of srx_top with its eight slices", flat_timing),
     "clock-insertion": ("clk_dsp insertion and skew across both levels", clock_insertion),
@@ -731,6 +839,7 @@ CHECKS = {
     "ir-drop": ("Static IR drop of both levels together", ir_drop),
     "clock-slew": ("Clock-path slew limit", clock_slew),
     "boundary-timing": ("Slice boundary paths timed with the slices' views against flat timing", boundary_timing),
+    "shift-d-inputs": ("Shift-mode false paths to D inputs: SE on scan_en, D ignored while SE is high", shift_d_inputs),
 }
 
 
@@ -754,6 +863,9 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--sdc", nargs="*", default=[])
     parser.add_argument("--tolerance", type=float)
+    parser.add_argument("--netlist")
+    parser.add_argument("--liberty", nargs="*", default=[])
+    parser.add_argument("--port")
     arguments = parser.parse_args()
     title, function = CHECKS[arguments.check]
     report = Report(arguments.report, title)
