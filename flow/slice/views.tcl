@@ -22,9 +22,88 @@ set ::clock_tree_built 1
 read_constraints
 read_spef $::env(SPEF)
 
+# INPUT EDGES
+# The view's checks are single values, so setup is taken at the kit's max_transition (320 ps), about the slowest
+# edge that the top can bring to a pin on a long net, and hold keeps the ideal edge, which is the early case.
+set_input_transition -max 320 [all_inputs -no_clocks]
+
 write_timing_model -library_name srx_slice_$suffix -cell_name srx_slice $out/srx_slice_$suffix.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/srx_slice.lef
 }
+
+# SLICE SLACK
+# Timing is updated only after the model is written. Written after an update, the model's clock to output arcs
+# came out about 8 ps longer at SS (nbr_out). The report keeps the ideal edges at every input.
+set_input_transition 0 [all_inputs -no_clocks]
 report_worst_slack -max > $out/views_$suffix.rpt
 report_worst_slack -min >> $out/views_$suffix.rpt
+set_input_transition -max 320 [all_inputs -no_clocks]
+
+# SLICE DERATES ON THE INPUT CHECKS
+# write_timing_model sets every derate aside while it runs, and the top derates the view's delay arcs but not its
+# checks. Each setup and hold value at an input is therefore moved by what the derates add to the margin of that
+# input's worst path, which is timed here with them and again without them.
+proc check_margin {port rf side endpoint} {
+  set path_end [lindex [find_timing_paths -${rf}_from $port -to $endpoint -path_delay $side] 0]
+  set points [get_property $path_end points]
+  set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  set clock [expr {[$path_end target_clk_delay] * 1e12}]
+  set check [expr {[$path_end margin] * 1e12}]
+  set clock_port [get_name [lindex [get_property [$path_end target_clk] sources] 0]]
+  return [list $clock_port [expr {$side eq "max" ? $data - $clock + $check : $clock - $data + $check}]]
+}
+
+set paths {}
+foreach port [get_ports [all_inputs -no_clocks]] {
+  foreach rf {rise fall} {
+    foreach side {max min} {
+      set path_end [lindex [find_timing_paths -${rf}_from $port -path_delay $side] 0]
+      if {$path_end ne "" && [$path_end is_check]} {
+        lappend paths [list $port $rf $side [$path_end pin] [lindex [check_margin $port $rf $side [$path_end pin]] 1]]
+      }
+    }
+  }
+}
+
+unset_timing_derate
+set shifts [dict create]
+set report [open $out/views_${suffix}_derates.rpt w]
+foreach path $paths {
+  lassign $path port rf side endpoint derated
+  lassign [check_margin $port $rf $side $endpoint] clock_port nominal
+  dict set shifts [get_full_name $port],$rf,$side,$clock_port [expr {$derated - $nominal}]
+  puts $report [format "%s %s %s %s %s %.2f" [get_full_name $port] $rf [dict get {max setup min hold} $side] \
+    $clock_port [get_full_name $endpoint] [expr {$derated - $nominal}]]
+}
+close $report
+
+# SHIFTED CHECK VALUES
+set lib $out/srx_slice_$suffix.lib
+set handle [open $lib]
+set lines [split [read $handle] \n]
+close $handle
+set pin ""
+set related ""
+set side ""
+set rf ""
+set edited {}
+foreach line $lines {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
+  if {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+    set side [expr {$type eq "setup_rising" ? "max" : $type eq "hold_rising" ? "min" : ""}]
+  }
+  regexp {^\s*(rise|fall)_constraint} $line -> rf
+  if {$side ne "" && [regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail]} {
+    set key $pin,$rf,$side,$related
+    if {![dict exists $shifts $key]} {
+      error "$lib: no derated margin for $key"
+    }
+    set line [format "%s%.5f%s" $head [expr {$value + [dict get $shifts $key]}] $tail]
+  }
+  lappend edited $line
+}
+set handle [open $lib w]
+puts -nonewline $handle [join $edited \n]
+close $handle
