@@ -470,11 +470,10 @@ into every arc.
 Known limits
 ------------
 
-* The top is not signed off. Its third layout failed sign-off on hold and
-  clock slew at the preset broadcast registers (runs/top_signoff_3.rst), and
-  the fourth, built with the fix in the tree stage, has not had its sign-off
-  run (runs/top_signoff_4.rst). The slice is signed off (SIGNOFF PASS,
-  runs/slice_final.rst).
+* Both levels are signed off on the layouts of runs/top_signoff_5.rst.
+  Those layouts were built in steps (the top's ECO stage after its finish
+  stage of an earlier commit, and the slice's layout before its shift-mode
+  exception), and a build of every stage from one commit has not been run.
 * The SRAM has only a typical timing view, so SS and FF timing through it
   carries a 10% derate, and every figure that depends on it is an estimate.
   The PDK has no layout for it, so the GDS holds empty SRAM cells, and the
@@ -493,10 +492,11 @@ Known limits
   netlists, the SPEF and the shift constraints.
 * Only shift is constrained in test mode. Capture on ``scan_clk`` is not
   timed.
-* Timing the top with the slice's Liberty view can read hold at a slice
-  output as met where flat timing of both levels misses it. Our flat check
-  of both levels judges this (measured on the final layout: see
-  runs/top_signoff_3.rst).
+* Timing the top with the slice's Liberty view is optimistic against flat
+  timing of both levels: by up to 7.7 ps for hold at slice outputs and up
+  to 94.5 ps for setup on the neighbour buses at SS (runs/top_signoff_5.rst,
+  boundary check). Flat timing of both levels is the reference, and it is
+  met in both modes at SS and FF.
 * In shift mode the scan clock reaches each slice's two clock pins along
   separate paths, which part at the scan clock's port gate. The slice's
   shift constraints therefore leave out the hold of the D inputs of its

@@ -1098,8 +1098,16 @@ beside the gates, and their placement buffers are replaced by the repair.
 The first freeze register stays at the east edge, because it is a port
 register and must be clocked near the mean.
 
-After the tree, the constraints are read again, so that the port budgets
-count from the built tree. Setup and hold are then repaired at SS and FF
+After the tree, the constraints are read again on the tree's estimated
+wires, so that the port budgets count from the built tree. Every session
+after the tree reads the stage's SPEF (or the placement estimate) before
+the constraints, as sign-off does, because the register nearest the mean
+arrival is picked when the constraints are read. The shift-mode sessions
+read the sequential Liberty with the clock gates' test-enable condition
+dropped, as sign-off and our flat sessions do, so that the gated flops
+count in that mean: with the kit's Liberty the flow placed the shift
+budgets at another register than sign-off, and sign-off found 1.9 ps of
+hold missing at ``fec_freeze`` on the fourth pass. Setup and hold are then repaired at SS and FF
 together, with 5 ps of setup margin and 5 ps of hold margin, and shift-mode
 hold with 10 ps. The slice's timing view reads the hold of its outputs 4 to
 8 ps more kindly than flat timing, so the hold repairs derate the slices'
@@ -1120,4 +1128,5 @@ repair added 512 hold buffers in functional mode and 662 in shift mode,
 against 5,766 and 391 before the chains ran by clock net. With the gate
 copies (fourth pass) the tree stage read a skew of 43.1 ps at SS across
 both levels, and the final layout 65.9 ps at SS and 70.1 ps at FF, with
-``clk_dsp`` at most 515.6 ps after the port (``top_signoff_4``).
+``clk_dsp`` at most 515.6 ps after the port (``top_signoff_4``, and
+unchanged by the fifth pass's ECO stage, ``top_signoff_5``).

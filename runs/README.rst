@@ -252,3 +252,12 @@ is the placed cell area with taps, without macros.
      - 0
      - 0 router markers; 0 judged in the deck (198 windows)
      - not read
+   * - `top_signoff_5 <top_signoff_5.rst>`_
+     - top, 2
+     - fifth pass: ECO stage again on sign-off's port budgets, slice shift-mode exception, both levels' whole sign-off runs (SIGNOFF PASS)
+     - +10.2 (sign-off and flat, func SS)
+     - 0
+     - +5.1 (sign-off, FF); flat across levels +2.0 (shift FF)
+     - 0
+     - 0 router markers; 0 judged in the deck
+     - 5,692.6 (sign-off)
