@@ -216,7 +216,7 @@ include flow/checks.mk
 # Both levels from synthesis to GDS and views, the sign-off command on each, the scan shift simulations and the
 # project's own checks. Every step runs whatever the ones before it gave, and the target fails if any failed.
 # The command ends with exit 0 on SIGNOFF OPEN, when every failing item is on signoff/pending.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 12
 SIGNOFF_STEPS := slice-backend slice-handoff signoff-slice top-backend signoff-top top-scan-sim top-scan-sim-broken \
   checks checks-selftest
 .PHONY: signoff signoff-slice signoff-top

@@ -1,6 +1,6 @@
 # SETTINGS
 # Driven alone with 'make -f flow/top_backend.mk top-route', or included by the main Makefile. The tree stage
-# reads TOP_CTS_IN, so that a stage can be put in front of it. The back end runs on eight threads unless
+# reads TOP_CTS_IN, so that a stage can be put in front of it. The back end runs on 14 threads unless
 # TOP_BACKEND_THREADS says otherwise.
 BUILD ?= build
 T ?= $(BUILD)/top
@@ -11,7 +11,7 @@ TOP_SDC ?= constraints/srx_top.func.sdc
 TOP_SDC_FILES ?= $(TOP_SDC) constraints/srx_top.common.sdc
 TOP_SHIFT_SDC := constraints/srx_top.shift.sdc
 TOP_CTS_IN ?= $(T)/trunk.odb
-TOP_BACKEND_THREADS ?= 8
+TOP_BACKEND_THREADS ?= 14
 TOP_BACKEND_COMMON := $(FLOW_COMMON) flow/slice/corners.tcl flow/top/corners.tcl flow/top/tree_report.tcl flow/gated_liberty.tcl \
   flow/top/tree_build.tcl
 

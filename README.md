@@ -167,4 +167,5 @@ bash .ci/run                # the test command: model tests, bench and mutants, 
 ```
 
 Build products go to `build/`, which is never committed. The slice's back
-end runs on four threads and the top's on eight.
+end runs on four threads, the top's on 14 and each sign-off run on 12 jobs
+(the fifth pass's layout was built on eight).
