@@ -118,6 +118,11 @@ folders were moved out of ``build/signoff``, and the top ran whole again:
    PASS  goals        2 of 2 items passed, 0 s
    SIGNOFF PASS srx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+The worst paths: setup from ``u_gradient_reduce.e6_pair[128]`` to
+``e7_step[284]`` (+10.2 ps, func, SS); hold on the scan hop from
+``u_control.u_status_sync.hold_status[89]`` to ``hold_status[96]`` (SI,
++5.05 ps at FF in both modes).
+
 Its figures: setup +10.2 ps (func, SS), hold +5.1 ps (FF, func and shift),
 +22.0 ps (SS); clock skew 91.1 ps and latency 473.8 ps (sign-off's own
 figures, over the top's registers only); clock-pin slew 38.8 ps; IR drop 0.83%;
