@@ -596,7 +596,8 @@ mode: the slice's shift constraints name the D inputs of
 ``shift-d-inputs`` proves for each that SE comes from ``scan_en`` through
 buffers alone and that the cell's next state does not depend on D while SE
 is high. Setup stays timed. With these D inputs left out, the worst flat
-shift-mode hold at FF on the fourth pass was +6.2 ps, on a sample input.
+shift-mode hold at FF was +1.75 ps on the fourth pass's layout and +2.0 ps
+on the fifth's (``top_signoff_5``).
 
 Port budgets of the slice
 -------------------------
@@ -1107,9 +1108,9 @@ read the sequential Liberty with the clock gates' test-enable condition
 dropped, as sign-off and our flat sessions do, so that the gated flops
 count in that mean: with the kit's Liberty the flow placed the shift
 budgets at another register than sign-off, and sign-off found 1.9 ps of
-hold missing at ``fec_freeze`` on the fourth pass. Setup and hold are then repaired at SS and FF
-together, with 5 ps of setup margin and 5 ps of hold margin, and shift-mode
-hold with 10 ps. The slice's timing view reads the hold of its outputs 4 to
+hold missing at ``fec_freeze`` on the fourth pass. Setup and hold are then
+repaired at SS and FF together, with 5 ps of setup margin and 5 ps of hold
+margin, and shift-mode hold with 10 ps. The slice's timing view reads the hold of its outputs 4 to
 8 ps more kindly than flat timing, so the hold repairs derate the slices'
 early delays to 0.78 (about 20 ps at FF on a 116 ps clock-to-output arc).
 The scan flop's hold check on SI has an arc without a condition, so the
