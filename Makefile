@@ -215,17 +215,19 @@ include flow/checks.mk
 # SIGN-OFF
 # Both levels from synthesis to GDS and views, the sign-off command on each, the scan shift simulations and the
 # project's own checks. Every step runs whatever the ones before it gave, and the target fails if any failed.
-# The command ends with exit 0 on SIGNOFF OPEN, when every failing item is on signoff/pending.
+# The command ends with exit 0 on SIGNOFF OPEN, when every failing item is on signoff/pending. SIGNOFF_FLAGS
+# passes flags to both sign-off runs: a release is 'make signoff SIGNOFF_FLAGS="--release --record"'.
 SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := slice-backend slice-handoff signoff-slice top-backend signoff-top top-scan-sim top-scan-sim-broken \
   checks checks-selftest
 .PHONY: signoff signoff-slice signoff-top
 signoff-slice: $(S)/final.gds $(SLICE_BACKEND_VIEWS)
-	signoff run signoff/srx_slice.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_slice.log 2>&1; \
+	signoff run signoff/srx_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_slice.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff_slice.log; exit $$status
 
 signoff-top: $(T)/final.gds $(TOP_SLICE_VIEWS)
-	signoff run signoff/srx_top.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_top.log 2>&1; \
+	signoff run signoff/srx_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_top.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff_top.log; exit $$status
 
 signoff:

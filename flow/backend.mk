@@ -1,6 +1,6 @@
 # SETTINGS
 # Driven alone with 'make -f flow/backend.mk slice-route', or included by the main Makefile. The back end runs on
-# four threads whatever THREADS says, so that it can share the machine with the top's runs.
+# four threads unless BACKEND_THREADS says otherwise, so that it can share the machine with the top's runs.
 BUILD ?= build
 S ?= $(BUILD)/slice
 OPENROAD ?= openroad -exit -no_init
@@ -8,7 +8,7 @@ KLAYOUT ?= klayout -zz
 FLOW_COMMON ?= flow/platform.tcl flow/open.tcl
 SLICE_SDC ?= constraints/srx_slice.func.sdc
 SLICE_SDC_FILES ?= $(SLICE_SDC) constraints/srx_slice.common.sdc
-BACKEND_THREADS := 4
+BACKEND_THREADS ?= 4
 BACKEND_COMMON := $(FLOW_COMMON) flow/slice/corners.tcl
 BACKEND_ENV := DESIGN=srx_slice OUT=$(S) THREADS=$(BACKEND_THREADS) TOP_LAYER=M6 SDC=$(SLICE_SDC)
 
