@@ -216,7 +216,8 @@ include flow/checks.mk
 # Both levels from synthesis to GDS and views, the sign-off command on each, the scan shift simulations and the
 # project's own checks. Every step runs whatever the ones before it gave, and the target fails if any failed.
 # The command ends with exit 0 on SIGNOFF OPEN, when every failing item is on signoff/pending. SIGNOFF_FLAGS
-# passes flags to both sign-off runs: a release is 'make signoff SIGNOFF_FLAGS="--release --record"'.
+# passes flags to both sign-off runs. The command takes --record and --release only in separate runs, so a
+# release is 'make signoff SIGNOFF_FLAGS=--record' followed by 'signoff run ... --release' for each level.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := slice-backend slice-handoff signoff-slice top-backend signoff-top top-scan-sim top-scan-sim-broken \

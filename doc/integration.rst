@@ -7,9 +7,8 @@ slices (``srx_slice``), four two-port SRAMs and the logic they share. It has
 one supply, four clocks and two resets. The ports and registers are specified
 in Mansfield-SRX interface, and the design in Mansfield-SRX specification.
 
-The top is being rebuilt at the outline below. Where a figure belongs to that
-layout and has not been measured yet, the run record that will hold it is
-named instead.
+Figures of the final layout come from release 1.0 (runs/release_1_0.rst),
+measured flat on both levels' final netlists and SPEF.
 
 Outline and pins
 ----------------
@@ -133,16 +132,16 @@ other, because ``scan_clk`` drives both trees in shift mode.
      - final layout
    * - ``clk_dsp`` insertion, pin to any register of either level
      - 595 ps
-     - (measured on the final layout: see runs/top_signoff_3.rst)
+     - 532.4 ps (SS), 344.7 ps (FF)
    * - ``clk_dsp`` skew over the same registers
      - 100 ps
-     - (measured on the final layout: see runs/top_signoff_3.rst)
+     - 87.8 ps (SS), 70.6 ps (FF)
    * - regional gate outputs, latest and spread
      - 260 ps, 25 ps
-     - (measured on the final layout: see runs/top_signoff_3.rst)
+     - 232.2 ps and 3.4 ps (SS), 150.1 ps and 3.8 ps (FF)
    * - ``clk_adc`` skew, each converter clock
      - 80 ps
-     - (measured on the final layout: see runs/top_signoff_3.rst)
+     - 14.5 ps (SS), 6.1 ps (FF)
 
 The Liberty views give each clock pin its insertion as a minimum and a
 maximum clock-tree path, which the chip's tree can take as the pin's latency.
@@ -227,8 +226,9 @@ to 578 ps after it. Both count from the block's mean ``clk_dsp`` arrival, as
 if the decoder's flops saw that same edge. The chip makes this true by
 balancing the decoder's flops on these ports to the block's insertion. Until
 the block's views are final it plans with the cap of 595 ps, and then it
-balances to the block's mean arrival (measured on the final layout: see
-runs/top_signoff_3.rst). The block keeps its own registers within 100 ps of
+balances to the block's mean arrival, which the resolved constraints give
+for each corner (the reference register's ``clk_dsp`` arrival is 420.4 ps
+early and 485.1 ps late at SS, 275.8 ps and 317.0 ps at FF). The block keeps its own registers within 100 ps of
 each other, and whatever skew the chip leaves between the decoder's flops and
 the block's mean comes out of the chip's share. That share is the remaining
 310 ps of the cycle, for the wire, the decoder's setup and the uncertainty.
@@ -295,19 +295,19 @@ taken at 3 mW.
      - measured
    * - slice, worst static drop per rail
      - 1%
-     - 0.28% (runs/slice_final.rst)
+     - 0.28% VDD, 0.26% VSS
    * - top, worst static drop per rail
      - 2%
-     - (measured on the final layout: see runs/top_signoff_3.rst)
+     - 1.07% VDD, 0.98% VSS
    * - sum at a slice's supply pins
      - 3%
-     - (measured on the final layout: see runs/top_signoff_3.rst)
+     - 1.11% VDD, 1.09% VSS
    * - power of one slice, workload activity
      -
-     - 9.87 mW (runs/slice_final.rst)
+     - 9.87 mW
    * - power of the block, workload activity
      -
-     - (measured on the final layout: see runs/top_signoff_3.rst)
+     - 121.8 mW (TT), with each SRAM charged 5.5 to 6.8 mW
 
 Resets
 ------
@@ -363,19 +363,19 @@ repaired inside the block.
    * - 2s, s = 0 to 7
      - slice s, its chain 0
      - ``clk_dsp``
-     - 1,886 (runs/slice_final.rst)
+     - 1,886
    * - 2s+1, s = 0 to 7
      - slice s, its chain 1
      - ``clk_adc[s]``
-     - 706 (runs/slice_final.rst)
+     - 706
    * - 16
      - the top
      - ``clk_dsp``
-     - (measured on the final layout: see runs/top_signoff_3.rst)
+     - 4,908
    * - 17
      - the top
      - ``clk_fab``
-     - (measured on the final layout: see runs/top_signoff_3.rst)
+     - 543
 
 Lane alignment
 --------------
@@ -470,10 +470,11 @@ into every arc.
 Known limits
 ------------
 
-* Both levels are signed off on the layouts of runs/top_signoff_5.rst.
-  Those layouts were built in steps (the top's ECO stage after its finish
-  stage of an earlier commit, and the slice's layout before its shift-mode
-  exception), and a build of every stage from one commit has not been run.
+* The slice passes the sign-off command's release run. The top's release
+  run fails on slew alone: four pins of the clk_fab test mux's net and of
+  the east tap broadcast are over 320 ps at SS (367.8 ps at worst), and one
+  at TT and FF (runs/release_1_0.rst). The top of release 1.0 is therefore
+  not signed off, and its layout will be built again.
 * The SRAM has only a typical timing view, so SS and FF timing through it
   carries a 10% derate, and every figure that depends on it is an estimate.
   The PDK has no layout for it, so the GDS holds empty SRAM cells, and the

@@ -261,3 +261,12 @@ is the placed cell area with taps, without macros.
      - 0
      - 0 router markers; 0 judged in the deck
      - 5,692.6 (sign-off)
+   * - `release_1_0 <release_1_0.rst>`_
+     - both, 2
+     - release 1.0: make signoff from a clean checkout at e73a5d4; slice --release SIGNOFF PASS, top --release SIGNOFF FAIL on clock-path slew (4 pins)
+     - +11.5 (slice), +7.9 (top; flat +7.9), func SS
+     - 0
+     - +13.0 (slice), +4.1 (top), FF; flat across levels +4.1 (FF)
+     - 0
+     - 0 in sign-off's routing and deck checks at both levels (the ECO window route saw 21 router markers on nets it did not route)
+     - 3,962.1 (slice), 5,746.0 (top), sign-off

@@ -2,32 +2,32 @@ name,figure,value
 srx_slice,bench_fec_symbols_per_cycle,16
 srx_slice,bench_steady_end_ns,4795.5
 srx_slice,bench_steady_start_ns,2750.4
-srx_slice,cell_area_um2,3963.51
+srx_slice,cell_area_um2,3962.13
 srx_slice,core_area_um2,7014.73
 srx_slice,die_area_um2,7394.62
 srx_slice,excepted_endpoints,122
 srx_slice,exceptions,17
-srx_slice,hold_slack_ns,0.012888
+srx_slice,hold_slack_ns,0.01295
 srx_slice,max_delays_ns,0.888
 srx_slice,period_ns,0.888
-srx_slice,power_mw,9.86776
-srx_slice,setup_slack_ns,0.009535
+srx_slice,power_mw,9.86922
+srx_slice,setup_slack_ns,0.011504
 srx_slice,synth_cells,28082
 srx_slice,timed_endpoints,10938
-srx_slice,wire_length_um,133357
+srx_slice,wire_length_um,133322
 srx_top,bench_fec_symbols_per_cycle,16
 srx_top,bench_steady_end_ns,4795.5
 srx_top,bench_steady_start_ns,2750.4
-srx_top,cell_area_um2,5692.56
+srx_top,cell_area_um2,5746.02
 srx_top,core_area_um2,92701.9
 srx_top,die_area_um2,94124.4
 srx_top,excepted_endpoints,922
 srx_top,exceptions,22
-srx_top,hold_slack_ns,0.00505
+srx_top,hold_slack_ns,0.00181
 srx_top,max_delays_ns,5.332
 srx_top,period_ns,0.888
-srx_top,power_mw,121.716
-srx_top,setup_slack_ns,0.010233
+srx_top,power_mw,121.758
+srx_top,setup_slack_ns,0.007877
 srx_top,synth_cells,33318
 srx_top,timed_endpoints,27642
-srx_top,wire_length_um,528394
+srx_top,wire_length_um,528820

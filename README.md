@@ -10,120 +10,115 @@ eight hardened slices (`srx_slice`, two symbols each) around a top
 (`srx_top`) that holds gradient reduction, the tap accumulators, the
 sequencer, the AHB-Lite register port, four SRAMs and the clock trunk.
 
-![Final top layout of the fifth pass: eight slices in two rows beside the 40 um spine](runs/top_final_5.png)
+![Final top layout of release 1.0: eight slices in two rows beside the 40 um spine](runs/release_1_0.png)
 
-## Status
+## Release 1.0
 
-Both levels are signed off on their final layouts: `signoff run
-signoff/srx_slice.toml --record` and `signoff run signoff/srx_top.toml
---record` each gave **SIGNOFF PASS**, with `signoff/pending` empty
-(`runs/top_signoff_5.rst`, `runs/slice_final.rst`). The top's fifth pass
-keeps the fourth pass's finished layout and runs the ECO stage again, now
-with the port budgets that sign-off uses: the flow's shift-mode sessions
-read the Liberty copies in which a clock gate held open by its test enable
-passes the clock, as sign-off's do, and every session after the tree reads
-the parasitics before the constraints. Flat timing of both levels is met in
-both modes at SS and FF, after the slice's shift constraints made the hold
-of its synchronizers' first-stage D inputs false (every flop takes SI while
-`scan_en` is high, which `check-shift-d-inputs` proves flop by flop).
+Release 1.0 is the design at commit e73a5d4, built by `make signoff` from a
+clean checkout with `build/` empty (`runs/release_1_0.rst`, release note in
+`doc/release_1_0.rst`). Every figure below comes from that build. Later
+commits change only documents, the run record and its report copies,
+`runs/signoff.csv`, `signoff/pending` and a comment in the Makefile.
 
-Figures below name the run record in `runs/` that made them. The fifth
-pass's figures come from commit 10e3518's ECO stage on the layout that the
-scripts of commit bf9f9cf built through the finish stage; the slice's
-layout and views come from the scripts before commit 8996944, which changed
-how the views are written (see Open).
+The slice is signed off: `signoff run signoff/srx_slice.toml --release`
+gave **SIGNOFF PASS** (28 passed). The top is not: `signoff run
+signoff/srx_top.toml --release` gave **SIGNOFF FAIL**: 29 checks passed and
+`electrical` failed. Four pins have a slew over the 320 ps limit at SS
+(the clk_fab test mux, an AO21x1 cell, drives the clk_fab trunk and an SRAM
+clock line over 67 um, 367.8 ps; the east tap broadcast repeater's input,
+357.7 ps), and one of them is over at TT and FF. The flow's own reports show
+them from the finish stage on, and the ECO stage's electrical repair leaves
+clock nets alone. The fifth pass's layout, built in steps, had none of them
+and passed (`runs/top_signoff_5.rst`). The miss stands in `signoff/pending`.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| slice sign-off | SIGNOFF PASS | PASS with the shift-mode exception and the die-area goal, +9.5 ps setup (SS), +12.9 ps hold (FF) | `top_signoff_5`, `slice_final` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, `signoff/pending` empty; setup +10.2 ps (SS), hold +5.1 ps (FF), 121.7 mW | `top_signoff_5` |
-| top global route | no overflow | 0 overflow, +4.3 ps setup (SS) after repair | `top_signoff_4` |
-| top detailed route | no DRC marker | 0 router markers after route, finish and both ECO sessions; no judged marker in the deck | `top_signoff_5` |
-| die area | top at most 97,000 um2, slice at most 7,400 um2 | 94,124 um2, 7,394.6 um2 | `top_outline`, `top_signoff_3` |
-| regional gate outputs | at most 260 ps, within 25 ps | 225.6 ps, 3.6 ps (SS); 143.9 ps, 4.0 ps (FF), flat on the final netlists | `top_signoff_5` |
-| clk_dsp insertion and skew across levels | 595 ps, 100 ps | 515.6 ps, 65.9 ps (SS); 347.7 ps, 70.1 ps (FF), flat | `top_signoff_5` |
-| clk_adc skew | 80 ps | 14.4 ps (SS), 5.8 ps (FF), flat | `top_signoff_5` |
-| clock-gate enables | met at SS and FF | met at all 177 gates, worst setup +19.4 ps (SS), worst hold +56.0 ps (FF), flat | `top_signoff_5` |
-| flat timing across both levels | met | met: func setup +10.2 ps (SS), hold +5.1 ps (FF); shift hold +22.0 ps (SS), +2.0 ps (FF) | `top_signoff_5` |
-| SLVT share | at most 25% of cells | 15.4% (slice), 13.2% (top), 15.1% (die) | `top_signoff_3` |
-| static IR drop | 1% slice, 2% top, 3% summed | 0.28% (slice); 0.83% VDD, 0.83% VSS (top); 1.11% summed | `top_signoff_5` |
-| mutants, coverage | 85% / 70%, 90% | 90% of all and 95% of control caught (five survivors change no output); 98.5% lines, 96.6% branches | `top_signoff_5` |
-| slice utilization | 58% | 57.0% routed | `slice_final` |
-| channels between slices | at most 12 um | 11.976 um | `top_outline` |
-| outline | about 2 to 1 | 423.984 x 222.000 um, 1.91 to 1 | `top_outline` |
-| FEC symbols per cycle | at least 16 | 16 | bench run `workload` |
-| cells | 22,000 a slice, 16,000 top (estimates) | 22,617 a slice at first synthesis (stock script); 28,082 a slice and 33,330 top in our synthesis | `first_synthesis`, `slice_final`, `top_outline` |
+| target | limit | measured (release 1.0) |
+|---|---|---|
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (release run), setup +11.5 ps (SS), hold +13.0 ps (FF) |
+| top sign-off | SIGNOFF PASS | not met: SIGNOFF FAIL on `electrical` alone (slew, above); setup +7.9 ps (SS), hold +4.1 ps (FF), shift hold +1.8 ps (SS) |
+| uncertainty, OCV | 27 ps setup, 10 ps hold, 5% | applied in every constraint file and in sign-off |
+| FEC ports | 578 ps out; freeze in 578 ps max, 50 ps min | met: every output at least +50.9 ps setup (SS) and +41.0 ps hold (FF, `fec_data[54]`); `fec_freeze` within the block's worst slack (+7.9 ps setup at SS, +4.1 ps hold at FF) |
+| samples | 400 ps max, 89 ps min from clk_adc at the port | met in sign-off's slack of both levels |
+| AHB-Lite | 2 ns each way | met (`clk_fab` paths in sign-off's slack) |
+| tap update | at most 9 cycles | exactly 9, held by the bench's loop assertions in sign-off's bench |
+| FEC throughput | 16 symbols per cycle | 16 (sign-off's workload run) |
+| clk_dsp insertion and skew across levels | 595 ps, 100 ps | 532.4 ps, 87.8 ps (SS); 344.7 ps, 70.6 ps (FF), flat on the final netlists |
+| regional gate outputs | at most 260 ps, within 25 ps | 232.2 ps, 3.4 ps (SS); 150.1 ps, 3.8 ps (FF), flat |
+| clk_adc skew | 80 ps | 14.5 ps (SS), 6.1 ps (FF), flat |
+| clock-gate enables | met at SS and FF | met at all 177 gates, worst setup +25.9 ps (SS), worst hold +67.5 ps (FF), flat |
+| flat timing across both levels | met | met: func setup +7.9 ps (SS), hold +4.1 ps (FF); shift hold +5.0 ps (SS), +4.1 ps (FF) |
+| SLVT share | at most 25% of cells | 15.4% (slice), 12.8% (top), 15.0% (die) |
+| slice utilization, channels | 58%, at most 12 um | 56.9% routed; 11.976 um |
+| static IR drop | 3% a rail, 3 mW a SRAM | 1.07% VDD, 0.98% VSS (top, its 2% share); slice 0.28% (1% share); 1.11% VDD, 1.09% VSS summed at a slice's pins (3%) |
+| outline | about 2 to 1 | 423.984 x 222.000 um (94,124 um2), 1.91 to 1 |
+| global and detailed route | no overflow, no DRC marker | 0 overflow; 0 markers in sign-off's deck and routing checks at both levels |
+| mutants, coverage | 85% / 70%, 90% | top 90% of all and 95% of control caught; 98.5% lines, 96.6% branches |
+| scan | every chain shifts | 18 of 18 chains (`make top-scan-sim`) |
+| cells | 22,000 a slice, 16,000 top (estimates) | 28,082 a slice and 33,318 top synthesized; 30,414 a slice and 40,061 top placed |
 
 `TAPS` is 2: the first synthesis with the stock script counted 22,617 cells
 a slice at 2, 31,219 at 3 and 40,325 at 4 (`runs/first_synthesis.rst`). The
 top's count is about twice its estimate, mostly from the reduction and the
-accumulators (21,590 of 37,498 cells when counted by unit; specification,
-Size of the top), and is reported as it is.
-
-RTL freeze was declared at commit dff915d. Since then the RTL changed for
-three reports: the top's outline and E8 slack (`runs/top_outline.rst`:
-registered reduction, `srx_half_sum`), the `rtl` check's register names
-(packed arrays in the error monitor, commit 1dfabb0), and a bench assertion
-on the accumulator gate. The slice's RTL has not changed.
+accumulators (specification, Size of the top), and is reported as it is.
+Power is 121.8 mW for the block at TT with the workload's activity, of which
+the SRAMs are charged 5.5 to 6.8 mW each (an estimate: their model is typical
+only).
 
 ### Closed
 
-- Both levels' sign-off: SIGNOFF PASS for the slice and for the top, each
-  run whole on its final layout with `signoff/pending` empty
-  (`runs/top_signoff_5.rst`).
+- The slice's release: SIGNOFF PASS in its `--release` run on the layout
+  that `make signoff` built from an empty folder.
+- Every check of the top's sign-off but `electrical`: timing in both modes
+  at SS, TT and FF, clocks, crossings, equivalence, gate-level simulation,
+  mutants and coverage, power, IR drop, DRC, LVS, routing and the record.
 - Flat timing of both levels in func and shift mode at SS and FF, every
-  clock target across both levels (insertion and skew, the ten regional
-  gates, the 177 clock-gate enables, `clk_adc` skew), SLVT share,
-  utilization, channels, summed IR drop and the four-state run
-  (`make checks`, `runs/top_signoff_5.rst`).
-- The slice's shift-mode exception on its synchronizers' first-stage D
-  inputs, with `check-shift-d-inputs` proving SE on `scan_en` and the D
-  input unused for each of the 14 flops.
-- The top's outline (1.91 to 1, 94,124 um2 against 97,000) and both
-  die-area goals.
+  clock target across both levels, the ten regional gates, the 177
+  clock-gate enables, `clk_adc` skew, SLVT share, utilization, channels,
+  the shift-mode D-input proof, the four-state run and the 18 scan chains,
+  each run by `make signoff` on the release build.
 - The deliverable reports (insertion and skew across both levels, the ten
   regional gates, every clock-gate enable, `clk_adc` skew) are written by
-  `make` at SS and FF with a line for shift mode, fail on a row over its
-  limit and stop on missing or unreadable data. The copies in
-  `runs/reports/` come from the fifth pass's final layout.
+  `make` at SS and FF, fail on a row over its limit and stop on missing or
+  unreadable data. The copies in `runs/reports/` come from the release
+  build.
 - `make handoff` writes both levels' hand-off with the constraints resolved
-  for each mode and corner, and `check-handoff` reads each folder alone with
-  the kit's Liberty (24 sessions, PASS on the fifth pass's layout).
-- Own checks end in N/A, with the reason, where they have nothing to judge.
+  for each mode and corner, and every resolved file was read back equal to
+  its source in the release build.
+- `make signoff` ran from an empty `build/` on 14 threads in 4 h 53 min.
+  Every build step, both scan benches, the self-tests and every own check
+  passed except `boundary-timing` (below) and `ir-drop`, which could not
+  run while the top's sign-off report was being rewritten and passed when
+  run again (`runs/release_1_0.rst`).
 
 ### Open
 
-- The slice's timing views against flat timing (`check-boundary-timing`,
-  FAIL on the fifth pass): up to 7.7 ps optimistic for hold on slice
-  outputs (the top's hold repair derates the slices' early delays to 0.78
-  for it), 25.7 ps for hold and 64.7 ps for setup at slice inputs, and
-  94.5 ps for setup on the neighbour buses, at SS. Commit 8996944 takes the
-  views' setup checks at the kit's slowest input edge and adds the derates
-  back to every input check; on this layout with views written that way,
-  setup into the slices reads 9.9 ps pessimistic, input hold 9.7 ps and
-  neighbour setup 31.8 ps optimistic. A clock-to-output arc cannot serve
-  both early and late, and the neighbour outputs are driven from 2.1 kOhm of
-  slice wire away from their pins. The built layouts use the views of the
-  previous script.
-- The layouts in `build/` were built in steps: the top's tree to finish
-  stages with the scripts of commit bf9f9cf, its ECO stage with commit
-  10e3518, and the slice's shift hold repair before its exception. A build
-  from this commit's files repeats every stage and has not been run.
-- The ECO stage repairs hold in one round a session, and changed cells that
-  spread over more than half the core are routed over the whole die (31.5
-  and 32.2 minutes on this pass).
-- Hold buffers: 2,411 on the final layout (`flow/top/hold_classes.tcl`),
-  of which 550 on slice outputs into the E6 registers (421 from the global
-  route's repair) and 249 on D inputs of the top's clock-domain crossings
-  in shift mode, which like the slices' synchronizers no flop captures while
-  SE is high; the top's shift constraints do not yet leave them out.
-- Mutants: five survivors change no output in any cycle (module-level
-  proofs, not kept in the project); the bench cannot catch them.
+- The top's clock-path slew (above). Sizing the clk_fab mux up to AO21x2
+  brings its three pins to 134.6 to 145.8 ps at SS on the release's
+  parasitics (a timing session, not a layout); the tap repeater needs a
+  repeater of its own on its 92 um net (a BUFx12f driver reaches only
+  339.0 ps). Both belong in the tree stage, and the layout must be built
+  again.
+- `check-boundary-timing` fails its 3 ps tolerance: the slice's views
+  read slice outputs up to 7.6 ps (hold) and 6.7 ps (setup) better than
+  flat timing at SS and 3.9 ps at FF, input hold up to 9.8 ps, the
+  neighbour buses up to 41.7 ps (setup, FF) and the scan pins up to
+  135.7 ps. Flat timing of both levels is the reference, and it is met.
+- `make signoff` as committed at e73a5d4 passed `--release` and `--record`
+  together to the sign-off command, which takes them only in separate runs,
+  so its two sign-off steps stopped at once with SIGNOFF ERROR. Both levels'
+  sign-off runs were then made by hand on the same build, with the make
+  file's command lines (`runs/release_1_0.rst`).
+- Hold buffers: 3,188 on the release layout (2,411 on the fifth pass's),
+  counted by `flow/top/hold_classes.tcl`. 711 of them are on D inputs of
+  the top's clock-domain crossings in shift mode (593 from `hold_status` to
+  `status_fab`), which no flop captures while SE is high; the top's shift
+  constraints do not yet leave them out as the slice's do.
+- The ECO stage's shift session routes over the whole die (782 nets in the
+  release build).
+- Mutants: the survivors change no output in any cycle (module-level proofs,
+  not kept in the project); the bench cannot catch them.
 - The sign-off charges each SRAM its Liberty power plus the 3 mW of the
   locked limits (5.5 to 6.8 mW) rather than 3 mW; the grid passes with the
   larger figure.
-- `make signoff` as one command from a clean checkout, the `--release`
-  runs and release 1.0 are not done.
 - `flow/unit_count.tcl` repeats the mapping steps of `flow/synth.tcl`.
 
 ## Layout of the repository
@@ -167,5 +162,8 @@ bash .ci/run                # the test command: model tests, bench and mutants, 
 ```
 
 Build products go to `build/`, which is never committed. The slice's back
-end runs on four threads, the top's on 14 and each sign-off run on 12 jobs
-(the fifth pass's layout was built on eight).
+end runs on four threads (`BACKEND_THREADS`), the top's on 14
+(`TOP_BACKEND_THREADS`) and each sign-off run on 12 jobs (`SIGNOFF_JOBS`).
+Release 1.0 was built with `make signoff THREADS=14 BACKEND_THREADS=14`.
+The sign-off command writes `runs/signoff.csv` (`--record`) and applies
+the release bars (`--release`) only in separate runs.
