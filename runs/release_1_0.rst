@@ -35,10 +35,10 @@ beside the top's back end, which slowed its detailed route.
    slice-backend         21:12   36.5     synthesis to GDS, views and scan bench (2 chains passed)
      synthesis to place          4.8      28,082 cells synthesized
      tree, shift hold            1.5
-     route                       16.6     0 markers; setup +4.5 ps (SS) after global route
+     route                       16.6     0 markers; setup +4.5 ps (SS) at the stage's end
      finish                      10.5     setup +10.2 ps (SS), hold +12.9 ps (FF), extracted
      GDS, views, scan bench      3.2
-   slice-handoff         21:49   5.6      12 resolved files read back equal to their sources
+   slice-handoff         21:49   5.6      6 resolved SDC read back equal to their sources
    signoff-slice         21:54   0        SIGNOFF ERROR (--record with --release)
    top-backend           21:54   173.9
      synthesis to trunk          7.7      33,330 cells synthesized
@@ -52,7 +52,7 @@ beside the top's back end, which slowed its detailed route.
      ECO func                    22.0     89 hold buffers, 17 threshold swaps, 220 nets in a
                                           295 x 35 um window; setup +7.9, hold +4.2 ps
      GDS, views                  2.4
-     hand-off                    14.3     12 resolved files read back equal to their sources
+     hand-off                    14.3     6 resolved SDC read back equal to their sources
    signoff-top           00:48   0        SIGNOFF ERROR (--record with --release)
    top-scan-sim          00:48   14.4     18 of 18 chains passed
    top-scan-sim-broken   01:03   14.3     chain 16 fails on the broken netlist, as it must
