@@ -426,7 +426,8 @@ balance $delay_units balance
 # SRAM CLOCK PINS BACK
 # Each SRAM clock pin hangs on the nearest node of its group's tree that is early enough, behind a line of
 # buffers that brings it to 50 ps before the goal. Its inputs need 60 ps of hold, and the early
-# clock gives that margin to every input at once. The outputs gain the same time.
+# clock gives that margin to every input at once. The outputs gain the same time. Only buffer outputs are
+# taken: hung on the clk_fab mux output, a line added 23 um and a BUFx12f to the mux's long net.
 set sram_advance 50.0
 proc tree_nodes {net} {
   set nodes [list $net]
@@ -454,6 +455,9 @@ foreach entry $sram_clock_pins {
   set earliest_arrival 1e9
   foreach node [concat {*}[lmap net [dict get [clock_roots] $group] {tree_nodes $net}]] {
     set driver [$node getFirstOutput]
+    if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
     set arrivals [pin_arrivals [pin_name $driver]]
     if {![dict exists $arrivals SS]} {
       continue

@@ -67,6 +67,39 @@ foreach net [$block getNets] {
   }
 }
 puts "$stage: $released kept nets released"
+
+# SLEW ON EXTRACTED WIRES
+# repair_design judges slew on estimated wires. A tap net that the router had taken round the spine's
+# congestion (7.2 kOhm, against 2 to 6 kOhm for the other tap nets) kept 358 ps at SS, above the 320 ps limit.
+# A data pin over the limit on the extracted wires gets a buffer halfway between it and its driver. Clock pins
+# are left to the tree stage and stay in the report.
+set slew_report $out/${stage}_slew_extracted.rpt
+report_check_types -max_slew -violators -no_line_splits > $slew_report
+set slew_pins [dict create]
+set handle [open $slew_report]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    dict set slew_pins $name 1
+  }
+}
+close $handle
+set split_nets 0
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+  if {![dict exists $slew_pins [get_full_name $pin]] || [llength [get_property $pin clocks]] > 0} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [location $driver] from_x from_y
+  lassign [location [sta::sta_to_db_pin $pin]] to_x to_y
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list $pin] \
+    -location [list [expr {($from_x + $to_x) / 2.0}] [expr {($from_y + $to_y) / 2.0}]] \
+    -buffer_name slew_buffer_$split_nets -net_name slew_net_$split_nets
+  incr split_nets
+}
+puts "$stage: [dict size $slew_pins] pins over the slew limit on extracted wires, $split_nets data pins split"
 set held [expr {$mode eq "shift" ? 1 : 0}]
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10

@@ -65,6 +65,14 @@ foreach inst $mux_cells {
 }
 puts "test mux: [lmap inst $mux_cells {list [$inst getName] [[$inst getMaster] getName]}]"
 
+# The clk_fab mux drives the fab group's line, whose first buffer stands about 70 um away. As an AO21x1 it
+# gave 364 ps of slew at SS there, so it takes the x2 SLVT cell.
+set fab_mux [[lindex [[[$block findBTerm clk_fab] getNet] getITerms] 0] getInst]
+replace_cell [get_cells [$fab_mux getName]] \
+  [get_lib_cells [regsub {x[0-9]+_ASAP7_75t_(L|R|SL)$} [[$fab_mux getMaster] getName] x2_ASAP7_75t_SL]]
+lappend mux_cells $fab_mux
+puts "clk_fab mux: [$fab_mux getName] [[$fab_mux getMaster] getName]"
+
 # UNGATED LOADS
 # Top flops on the free trunk get a buffer of their own at the mux, so that the trunk to the gates is unloaded.
 set gate_pins {}
