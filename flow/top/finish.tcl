@@ -20,8 +20,9 @@ set block [ord::get_db_block]
 set options {}
 for {set attempt 1} {1} {incr attempt} {
   set route_log $out/finish_route_$attempt.log
-  if {![catch {tee -file $route_log detailed_route -output_drc $violations -save_guide_updates -verbose 1 \
-      -droute_end_iter 8 {*}$options} message]} {
+  set command [list detailed_route -output_drc $violations -save_guide_updates -verbose 1 -droute_end_iter 8 \
+    {*}$options]
+  if {![catch {tee -file $route_log $command} message]} {
     break
   }
   set handle [open $route_log]
