@@ -165,11 +165,13 @@ check-ir-drop:
 check-clock-slew:
 	$(call judge,clock-slew,--sdc $(CLOCK_SLEW_SDC))
 
-# The slice's shift-mode false paths to D inputs, against its final netlist and the kit's cell functions
+# Both levels' shift-mode false paths to D inputs, against their final netlists and the kit's cell functions
 SHIFT_D_SDC ?= constraints/srx_slice.shift.sdc
+SHIFT_D_TOP_SDC ?= constraints/srx_top.shift.sdc
 SHIFT_D_LIBERTY ?= $(filter-out %_FAKE.lib %SRAM_FF_nldm_211120.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/*_FF_*.lib*))
 check-shift-d-inputs:
-	$(call judge,shift-d-inputs,--sdc $(SHIFT_D_SDC) --netlist $(CHECK_SLICE_NETLIST) --port scan_en \
+	$(call judge,shift-d-inputs,--sdc $(SHIFT_D_SDC) $(SHIFT_D_TOP_SDC) \
+	  --netlist $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) --port scan_en \
 	  --liberty $(SHIFT_D_LIBERTY))
 
 check-boundary-timing: boundary-sessions-tried

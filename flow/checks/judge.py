@@ -785,47 +785,52 @@ def glob_match(pattern, name):
 
 
 def shift_d_inputs(arguments, report):
-    patterns = sdc_d_patterns(arguments.sdc[0])
-    if not patterns:
-        report.not_applicable = f"{arguments.sdc[0]} sets no false path to a D input"
+    if not arguments.sdc or len(arguments.sdc) != len(arguments.netlist):
+        raise CannotRun(f"{len(arguments.sdc)} constraint files for {len(arguments.netlist)} netlists")
+    levels = [(sdc, netlist, sdc_d_patterns(sdc)) for sdc, netlist in zip(arguments.sdc, arguments.netlist)]
+    if not any(patterns for _, _, patterns in levels):
+        report.not_applicable = f"{', '.join(arguments.sdc)} set no false path to a D input"
         return
     if not arguments.liberty:
         raise CannotRun("no Liberty file was given")
-    instances = verilog_instances(text_of(arguments.netlist))
-    if not instances:
-        raise CannotRun(f"{arguments.netlist} holds no instance")
     cells = liberty_cells(arguments.liberty)
-    drivers = {}
-    for name, (cell, pins) in instances.items():
-        outputs = cells.get(cell, (set(), None))[0]
-        for pin, net in pins.items():
-            if pin in outputs:
-                drivers[net] = (name, cell, pins)
-    report.add(f"Constraints: {arguments.sdc[0]}", f"Netlist: {arguments.netlist}", "")
-    rows = []
-    for site, pattern in patterns:
-        matched = sorted(name for name in instances if glob_match(pattern, name))
-        report.judge(bool(matched), f"{site}: {pattern}/D names no flop")
-        for name in matched:
-            cell, pins = instances[name]
-            state = cells.get(cell, (set(), None))[1]
-            ignored = bool(state) and ignores_d(state)
-            function = f"{'ignores' if ignored else 'takes'} D: {state}"
-            report.judge(ignored, f"{name}: {cell} takes D while SE is high ({state})")
-            net, path, reached = pins.get("SE", ""), [], False
-            for _ in range(32):
-                if net == arguments.port:
-                    reached = True
-                    break
-                driver = drivers.get(net)
-                if driver is None or not re.match(r"(BUF|HB)", driver[1]) or "A" not in driver[2]:
-                    break
-                path.append(driver[0])
-                net = driver[2]["A"]
-            source = f"{arguments.port} through {len(path)} buffers" if reached else f"net '{net}' (no buffer chain to {arguments.port})"
-            report.judge(reached, f"{name}: SE from {source}")
-            rows.append([name, cell, function, source])
-    report.table(["flop", "cell", "next state (Liberty)", "SE"], rows)
+    for sdc, netlist, patterns in levels:
+        instances = verilog_instances(text_of(netlist))
+        if not instances:
+            raise CannotRun(f"{netlist} holds no instance")
+        drivers = {}
+        for name, (cell, pins) in instances.items():
+            outputs = cells.get(cell, (set(), None))[0]
+            for pin, net in pins.items():
+                if pin in outputs:
+                    drivers[net] = (name, cell, pins)
+        report.add(f"Constraints: {sdc}", f"Netlist: {netlist}", "")
+        rows = []
+        for site, pattern in patterns:
+            matched = sorted(name for name in instances if glob_match(pattern, name))
+            report.judge(bool(matched), f"{site}: {pattern}/D names no flop")
+            for name in matched:
+                cell, pins = instances[name]
+                state = cells.get(cell, (set(), None))[1]
+                ignored = bool(state) and ignores_d(state)
+                function = f"{'ignores' if ignored else 'takes'} D: {state}"
+                report.judge(ignored, f"{name}: {cell} takes D while SE is high ({state})")
+                net, path, reached = pins.get("SE", ""), [], False
+                for _ in range(1000):
+                    if net == arguments.port:
+                        reached = True
+                        break
+                    driver = drivers.get(net)
+                    if driver is None or not re.match(r"(BUF|HB)", driver[1]) or "A" not in driver[2]:
+                        break
+                    path.append(driver[0])
+                    net = driver[2]["A"]
+                source = (f"{arguments.port} through {len(path)} buffers" if reached
+                          else f"net '{net}' (no buffer chain to {arguments.port})")
+                report.judge(reached, f"{name}: SE from {source}")
+                rows.append([name, cell, function, source])
+        report.table(["flop", "cell", "next state (Liberty)", "SE"], rows)
+        report.add("")
 
 
 CHECKS = {
@@ -863,7 +868,7 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--sdc", nargs="*", default=[])
     parser.add_argument("--tolerance", type=float)
-    parser.add_argument("--netlist")
+    parser.add_argument("--netlist", nargs="*", default=[])
     parser.add_argument("--liberty", nargs="*", default=[])
     parser.add_argument("--port")
     arguments = parser.parse_args()
