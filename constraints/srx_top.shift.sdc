@@ -19,10 +19,3 @@ set_input_delay {*}$scan -max 4000 $inputs
 set_input_delay {*}$scan -min 0 $inputs
 set_output_delay {*}$scan -max 4000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
-
-# FREEZE INPUT
-# scan_en holds SE high at every flop, so none takes its D input. freeze_east stands at the east edge, where
-# scan_clk arrives well after the mean arrival that places the port budgets, and sign-off read its D input 10.5 ps
-# short of hold at FF. Since no flop captures D in this mode, that hold is false here. make check-shift-d-inputs
-# proves that the flop takes SE from scan_en through buffers alone and that its cell ignores D while SE is high.
-set_false_path -hold -to [get_pins u_freeze.freeze_east*/D]
