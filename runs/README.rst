@@ -270,3 +270,12 @@ is the placed cell area with taps, without macros.
      - 0
      - 0 in sign-off's routing and deck checks at both levels (the ECO window route saw 21 router markers on nets it did not route)
      - 3,962.1 (slice), 5,746.0 (top), sign-off
+   * - `top_signoff_6 <top_signoff_6.rst>`_
+     - top, 2
+     - sixth pass: trunk stage on from release 1.0's placement (clk_fab mux, SRAM clock lines, slew split in the ECO); --record SIGNOFF OPEN on one shift-mode hold item
+     - +10.3 (sign-off and flat, func SS)
+     - 0
+     - -10.5 (sign-off, shift FF, fec_freeze); func +4.2 flat (FF)
+     - 0
+     - 0 in sign-off's routing and deck checks
+     - 5,799.5 (sign-off)
