@@ -39,9 +39,8 @@ Causes and fixes
   pin without an access point, a cell that no swap had touched). The stage
   now destroys the wires on such a cell and routes again with fresh pin
   access, as the ECO stage already did. The second attempt routed the whole
-  die from the global route again (14,852 markers in the first pass, 0
-  after the ninth), so the finish stage took about 58 minutes in place of
-  28.
+  die from the global route again (14,852 markers after its first pass,
+  0 at its end), so the finish stage took 69 minutes in place of 28.
 
 Steps and wall time
 -------------------
@@ -53,7 +52,7 @@ Steps and wall time
    tree          5.0      946 hold buffers
    shift hold    1.5      1,249 hold buffers
    route         48.5     0 overflow; setup +5.1 ps (SS) after repair, 1,409 hold buffers;
-                          0 markers after 9 passes
+                          0 markers
    finish        69       attempt 1 stopped on DRT-1231 after 26 min, attempt 2 routed the die
                           again from 14,852 markers to 0; setup +10.1 ps (SS) after 52 swaps
    ECO shift     31.5     14 pins split for slew, 205 hold buffers, 4 scan delay buffers
@@ -64,7 +63,7 @@ Steps and wall time
    hand-off      14       with the shift constraints of 0e65562 (see below)
 
 The first run of the finish stage (scripts of 261dc37) stopped on the same
-DRT-1231 after 50 minutes, and a second (5923fbc) at once on a wrong call of
+DRT-1231 after about 50 minutes, and a second (5923fbc) at once on a wrong call of
 ``tee``; both are left out of the times above.
 
 Sign-off
