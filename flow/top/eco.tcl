@@ -3,6 +3,8 @@ set ::clock_tree_built 1
 set mode $::env(MODE)
 set stage eco_$mode
 open_top_corners $::env(IN) $::env(SPEF)
+source [file dirname [info script]]/port_references.tcl
+align_port_references $out/${stage}_port_references.rpt
 set block [ord::get_db_block]
 report_timing_summary $out/${stage}_before_repair.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${stage}_electrical_before.rpt
@@ -127,6 +129,43 @@ puts "$stage: $slow_pins clock pins buffered"
 # As in the finish stage, only threshold voltages change.
 if {$mode eq "func"} {
   repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin 10 -skip_last_gasp
+}
+
+# SWAPS THAT SETUP DOES NOT NEED
+# The swap sequence takes whole paths to a faster threshold voltage. On the sixth pass it took the seven hold
+# buffers behind fec_freeze from RVT to SLVT for 7.4 ps of functional setup, which left 70.9 ps there and took
+# 21 ps at FF from the shift mode's hold check on the same path, which this session does not time (sign-off:
+# -10.5 ps). Each swap is therefore undone, one cell at a time, wherever the worst setup slack stays at or above
+# the lesser of the margin and what the repair reached. Fewer swaps also leak less.
+proc undo_spare_swaps {masters margin} {
+  global stage
+  set vt_suffix {_ASAP7_75t_(L|R|SL)$}
+  set floor [expr {min($margin, [sta::worst_slack -max])}]
+  set undone 0
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      continue
+    }
+    set old [dict get $masters $name]
+    set new [[$inst getMaster] getName]
+    if {$old eq $new || [regsub $vt_suffix $old ""] ne [regsub $vt_suffix $new ""]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    if {[sta::worst_slack -max] < $floor} {
+      $inst swapMaster [[ord::get_db] findMaster $new]
+      incr kept
+    } else {
+      incr undone
+    }
+  }
+  puts [format "%s: %d threshold swaps undone, %d kept, worst setup slack %.1f ps (floor %.1f ps)" $stage \
+    $undone $kept [sta::worst_slack -max] $floor]
+}
+if {$mode eq "func"} {
+  undo_spare_swaps $masters 10.0
 }
 
 # HOLD REPAIR
