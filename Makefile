@@ -214,17 +214,18 @@ include flow/checks.mk
 
 # SIGN-OFF
 # Both levels from synthesis to GDS and views, the sign-off command on each, the scan shift simulations and the
-# project's own checks. Every step runs whatever the ones before it gave, and the target fails if any failed.
-# The command ends with exit 0 on SIGNOFF OPEN, when every failing item is on signoff/pending. SIGNOFF_FLAGS
-# passes flags to both sign-off runs. The command takes --record and --release only in separate runs, so a
-# release is 'make signoff SIGNOFF_FLAGS=--record' followed by 'signoff run ... --release' for each level.
-SIGNOFF_JOBS ?= 12
+# project's own checks, by flow/signoff.sh: steps that need nothing from each other run side by side (the slice's
+# sign-off beside the top's back end, the top's sign-off beside the scan simulations and the checks' timing
+# sessions). Every step runs whatever the ones before it gave, and the target fails if any failed. The command
+# ends with exit 0 on SIGNOFF OPEN, when every failing item is on signoff/pending. SIGNOFF_FLAGS passes flags to
+# both sign-off runs. The command takes --record and --release only in separate runs, so a release is 'make
+# signoff SIGNOFF_FLAGS=--record' followed by 'signoff run ... --release' for each level.
+SIGNOFF_JOBS ?= 10
+SLICE_SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := slice-backend slice-handoff signoff-slice top-backend signoff-top top-scan-sim top-scan-sim-broken \
-  checks checks-selftest
 .PHONY: signoff signoff-slice signoff-top
 signoff-slice: $(S)/final.gds $(SLICE_BACKEND_VIEWS)
-	signoff run signoff/srx_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_slice.log 2>&1; \
+	signoff run signoff/srx_slice.toml -j $(SLICE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_slice.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff_slice.log; exit $$status
 
 signoff-top: $(T)/final.gds $(TOP_SLICE_VIEWS)
@@ -232,14 +233,7 @@ signoff-top: $(T)/final.gds $(TOP_SLICE_VIEWS)
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff_top.log; exit $$status
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	grep -h '^SIGNOFF' $(BUILD)/signoff_slice.log $(BUILD)/signoff_top.log 2>/dev/null; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	@MAKE="$(MAKE)" BUILD=$(BUILD) sh flow/signoff.sh
 
 # FIRST SYNTHESIS COUNT
 # The stock ORFS synthesis script with a clock-only SDC, optionally at another TAPS in a copy of the package.

@@ -41,8 +41,8 @@ IR_TOTAL_MAX_PCT := 3
 # which alone may remake them, so they are read here and never named as prerequisites.
 define input_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(wildcard $(1)); echo '$(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(wildcard $(1)); echo '$(1)'; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # FLAT TIMING SESSIONS
