@@ -279,3 +279,12 @@ is the placed cell area with taps, without macros.
      - 0
      - 0 in sign-off's routing and deck checks
      - 5,799.5 (sign-off)
+   * - `top_signoff_7 <top_signoff_7.rst>`_
+     - top, 2
+     - seventh pass: ECO stage on from the sixth pass's finish (port budgets at sign-off's reference registers, spare threshold swaps undone); --record and --release SIGNOFF PASS
+     - +10.2 (sign-off and flat, func SS)
+     - 0
+     - +3.7 (sign-off, shift FF, fec_freeze); +4.1 flat (func and shift FF)
+     - 0
+     - 0 in sign-off's routing and deck checks
+     - 5,799.1 (sign-off)

@@ -10,109 +10,109 @@ eight hardened slices (`srx_slice`, two symbols each) around a top
 (`srx_top`) that holds gradient reduction, the tap accumulators, the
 sequencer, the AHB-Lite register port, four SRAMs and the clock trunk.
 
-![Final top layout of the sixth pass: eight slices in two rows beside the 40 um spine](runs/top_final_6.png)
+![Final top layout of the seventh pass: eight slices in two rows beside the 40 um spine](runs/top_final_7.png)
 
 ## Status
 
-Release 1.0 is the design at commit e73a5d4, built by `make signoff` from a
-clean checkout with `build/` empty (`runs/release_1_0.rst`, release note in
-`doc/release_1_0.rst`). Its slice is signed off: `signoff run
-signoff/srx_slice.toml --release` gave **SIGNOFF PASS**, and gave it again
-at commit 261dc37 on the same layout. Its top was not: the `--release` run
-failed on `electrical` alone, with four pins over the 320 ps slew limit at
-SS, three of them on the net of the clk_fab test mux.
+Both levels are signed off on the layouts described below; the release
+from an empty `build/` at the current flow has not been run.
 
-The top's sixth pass (`runs/top_signoff_6.rst`) fixes that miss in the tree
-and ECO stages. It was built by `make top-backend` from the scripts of
-commit 0e65562, in a clone whose `build/` was a copy of the release-1.0
-build, so the make file took the slice and the top's stages up to placement
-from release 1.0 (same inputs by content) and ran the trunk stage and every
-later stage again. Its sign-off, `signoff run signoff/srx_top.toml
---record` at commit 89d7d76, gave **SIGNOFF OPEN** (not signed off): 28
-checks passed, `electrical` among them, and `slack` is open on one hold
-item in shift mode (below). The top's `--release` run and a `make signoff`
-from an empty `build/` at the current commit have not been run.
+- Slice: release 1.0 (commit e73a5d4, built by `make signoff` from a clean
+  checkout with `build/` empty, `runs/release_1_0.rst`, release note in
+  `doc/release_1_0.rst`). `signoff run signoff/srx_slice.toml --release`
+  gave **SIGNOFF PASS**, again at commit 261dc37 on the same layout; no
+  input of the slice's build or sign-off has changed since.
+- Top: seventh pass (`runs/top_signoff_7.rst`). The trunk to finish stages
+  are the sixth pass's (`runs/top_signoff_6.rst`, scripts of 0e65562 on
+  release 1.0's placement); the ECO stage and every step after it ran with
+  the scripts of commit 7c53b31. `signoff run signoff/srx_top.toml
+  --record` (started at 75c150b) gave **SIGNOFF PASS**, 29 checks passed;
+  `signoff run signoff/srx_top.toml --release` (at 6629dd8) gave
+  **SIGNOFF PASS**, 30 checks passed.
+
+Release 1.0's top failed `electrical` (clock-path slew); the sixth pass
+fixed that and missed one shift-mode hold at FF (`fec_freeze`, -10.5 ps),
+which the seventh pass fixes in the ECO stage.
 
 In the table, the slice's figures come from release 1.0, and the top's
 sign-off figures and those of the own checks (run by hand on its layout)
-from the sixth pass.
+from the seventh pass.
 
 | target | limit | measured |
 |---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.0, `--release`), setup +11.5 ps (SS), hold +13.0 ps (FF) |
-| top sign-off | SIGNOFF PASS | not met: SIGNOFF OPEN on one shift-mode hold item (-10.5 ps at FF, `fec_freeze`, in `signoff/pending`); setup +10.3 ps (SS), every other check passed |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS (seventh pass, `--record` and `--release`), setup +10.2 ps (SS), hold +3.7 ps (FF, shift) |
 | uncertainty, OCV | 27 ps setup, 10 ps hold, 5% | applied in every constraint file and in sign-off |
-| FEC ports | 578 ps out; freeze in 578 ps max, 50 ps min | func mode met in sign-off's slack; in shift mode `fec_freeze` misses hold at FF by 10.5 ps (open, below) |
+| FEC ports | 578 ps out; freeze in 578 ps max, 50 ps min | met in sign-off's slack, both modes (`fec_freeze` hold in shift mode +3.7 ps at FF) |
 | samples | 400 ps max, 89 ps min from clk_adc at the port | met in sign-off's slack of both levels |
 | AHB-Lite | 2 ns each way | met (`clk_fab` paths in sign-off's slack) |
 | tap update | at most 9 cycles | exactly 9, held by the bench's loop assertions in sign-off's bench |
 | FEC throughput | 16 symbols per cycle | 16 (sign-off's workload run) |
-| clk_dsp insertion and skew across levels | 595 ps, 100 ps | 535.9 ps, 92.5 ps (SS); 350.6 ps, 76.8 ps (FF), flat on the final netlists |
+| clk_dsp insertion and skew across levels | 595 ps, 100 ps | 535.9 ps, 92.5 ps (SS); 350.7 ps, 76.6 ps (FF), flat on the final netlists |
 | regional gate outputs | at most 260 ps, within 25 ps | 233.2 ps, 3.4 ps (SS); 150.8 ps, 3.8 ps (FF), flat |
 | clk_adc skew | 80 ps | 14.5 ps (SS), 6.1 ps (FF), flat |
-| clock-gate enables | met at SS and FF | met at all 177 gates, worst setup +35.8 ps (SS), worst hold +66.0 ps (FF), flat |
-| flat timing across both levels | met | not met: func setup +10.3 ps (SS), hold +4.2 ps (FF); shift hold +23.6 ps (SS), -6.0 ps (FF) at `fec_freeze` |
+| clock-gate enables | met at SS and FF | met at all 177 gates, worst setup +35.8 ps (SS), worst hold +65.8 ps (FF), flat |
+| flat timing across both levels | met | met: func setup +10.2 ps (SS), hold +4.1 ps (FF); shift hold +26.6 ps (SS), +4.1 ps (FF) |
 | SLVT share | at most 25% of cells | 15.4% (slice), 12.7% (top), 15.0% (die) |
 | slice utilization, channels | 58%, at most 12 um | 56.9% routed; 11.976 um |
 | static IR drop | 3% a rail, 3 mW a SRAM | 1.10% VDD, 1.01% VSS (top, its 2% share); slice 0.28% (1% share); 1.11% VDD, 1.09% VSS summed at a slice's pins (3%) |
 | outline | about 2 to 1 | 423.984 x 222.000 um (94,124 um2), 1.91 to 1 |
 | global and detailed route | no overflow, no DRC marker | 0 overflow; 0 markers in sign-off's deck and routing checks at both levels |
 | mutants, coverage | 85% / 70%, 90% | top 90% of all and 95% of control caught; 98.5% lines, 96.6% branches |
-| scan | every chain shifts | 18 of 18 chains (the top's scan bench on the sixth pass's netlists) |
-| cells | 22,000 a slice, 16,000 top (estimates) | 28,082 a slice and 33,318 top synthesized; 30,414 a slice and 40,764 top placed |
+| scan | every chain shifts | 18 of 18 chains (the top's scan bench on the seventh pass's netlists) |
+| cells | 22,000 a slice, 16,000 top (estimates) | 28,082 a slice and 33,318 top synthesized; 30,414 a slice and 40,758 top placed |
 
 `TAPS` is 2: the first synthesis with the stock script counted 22,617 cells
 a slice at 2, 31,219 at 3 and 40,325 at 4 (`runs/first_synthesis.rst`). The
 top's count is about twice its estimate, mostly from the reduction and the
 accumulators (specification, Size of the top), and is reported as it is.
-Power is 121.9 mW for the block at TT (sixth pass) with the workload's activity, of which
+Power is 121.9 mW for the block at TT (seventh pass) with the workload's activity, of which
 the SRAMs are charged 5.5 to 6.8 mW each (an estimate: their model is typical
 only).
 
 ### Closed
 
-- The slice's release: SIGNOFF PASS in its `--release` run on the layout
-  that `make signoff` built from an empty folder (release 1.0), repeated at
-  commit 261dc37.
-- The top's clock-path slew: the clk_fab test mux is sized and locked by
-  the trunk stage, SRAM clock lines hang on buffer outputs only, and the
-  ECO stage splits data pins that break the slew limit on the extracted
-  wires (14 in the sixth pass). Sign-off's `electrical` passes on the
-  sixth pass.
+- Sign-off of both levels: the slice's `--release` (release 1.0, and at
+  261dc37), the top's `--record` and `--release` on the seventh pass.
+- The top's shift-mode hold at `fec_freeze` (sixth pass: -10.5 ps at FF):
+  the ECO stage times port budgets against the reference registers that
+  sign-off takes at each corner alone, and undoes threshold swaps that
+  setup does not need (the functional session had taken that path's hold
+  buffers to SLVT). Met by 3.7 ps; the pending list is empty.
+- The top's clock-path slew (release 1.0): the clk_fab test mux is sized
+  and locked by the trunk stage, SRAM clock lines hang on buffer outputs
+  only, and the ECO stage splits data pins that break the slew limit on the
+  extracted wires.
 - The finish stage recovers from the router's DRT-1231 stop, as the ECO
   stage does.
-- Every check of the top's sign-off on the sixth pass but the one slack
-  item below, as listed in `runs/top_signoff_6.rst`.
 - The deliverable reports (insertion and skew across both levels, the ten
   regional gates, every clock-gate enable, `clk_adc` skew) are written by
   `make` at SS and FF, fail on a row over its limit and stop on missing or
-  unreadable data. The copies in `runs/reports/` come from the sixth pass.
+  unreadable data. The copies in `runs/reports/` come from the seventh pass.
 - `make handoff` writes both levels' hand-off with the constraints resolved
-  for each mode and corner.
+  for each mode and corner; `check-handoff` passed on the seventh pass.
 - `make signoff` ran from an empty `build/` on 14 threads in 4 h 53 min
-  at commit e73a5d4 (`runs/release_1_0.rst`).
+  at commit e73a5d4 (`runs/release_1_0.rst`). It now runs independent
+  steps side by side (`flow/signoff.sh`).
 
 ### Open
 
-- The top's shift-mode hold at FF from `fec_freeze` to
-  `u_freeze.freeze_east` (sign-off -10.5 ps, flat timing -6.0 ps), in
-  `signoff/pending`. The ECO stage's shift session read this path as met.
-  A false hold on the flop's D input (no flop captures D while SE is high)
-  was tried and rejected by sign-off's `constrained` check, because it left
-  the port with no hold check at all. The repair belongs in the ECO
-  stage's shift session, with the port budget that sign-off uses.
-- The top's `--release` run and a `make signoff` from an empty `build/`
-  at the current commit.
-- Hold buffers: 3,839 on the sixth pass (3,188 in release 1.0). The route
-  stage added 1,409 (682 before), 1,010 of them between the slices'
-  outputs and the E6 pair registers, because the free group's tree came
-  out about 7 ps later at global route; the cause of that is not known.
-- `check-boundary-timing` fails its 3 ps tolerance (release 1.0: views up
-  to 7.6 ps optimistic on slice-output hold at SS, 3.9 ps at FF, input hold
-  9.8 ps, neighbour buses 41.7 ps setup at FF, scan pins 135.7 ps). Flat
-  timing of both levels is the reference.
-- The ECO stage routes over the whole die in most sessions (451 and 91
-  nets in the sixth pass).
+- A `make signoff` from an empty `build/` with the current flow, and the
+  `--release` runs on its layouts. The seventh pass took the slice and the
+  top's stages up to finish from earlier builds by content.
+- `check-boundary-timing` fails its 3 ps tolerance (seventh pass: views up
+  to 7.6 ps optimistic on slice-output hold at func SS, 44 rows over the
+  tolerance). Flat timing of both levels is the reference, and it passes.
+- The shift-mode hold at `fec_freeze` is met by 3.7 ps only: the same
+  buffers carry the path's functional setup at SS, and each of the ECO
+  stage's two sessions times one mode.
+- Hold buffers: 3,834 on the seventh pass (3,188 in release 1.0). The route
+  stage of the sixth pass added 1,409 (682 before), 1,010 of them between
+  the slices' outputs and the E6 pair registers, because the free group's
+  tree came out about 7 ps later at global route; the cause of that is not
+  known. The same registers set the `clk_dsp` skew (92.5 ps of 100).
+- The ECO stage routes over the whole die in most sessions (451 and 81
+  nets in the seventh pass).
 - Mutants: the survivors change no output in any cycle (module-level proofs,
   not kept in the project); the bench cannot catch them.
 - The sign-off charges each SRAM its Liberty power plus the 3 mW of the
@@ -162,9 +162,14 @@ bash .ci/run                # the test command: model tests, bench and mutants, 
 
 Build products go to `build/`, which is never committed. The slice's back
 end runs on four threads (`BACKEND_THREADS`), the top's on 14
-(`TOP_BACKEND_THREADS`) and each sign-off run on 12 jobs (`SIGNOFF_JOBS`).
-Release 1.0 was built with `make signoff THREADS=14 BACKEND_THREADS=14`,
-and the top's sixth pass with `make top-backend THREADS=14
-BACKEND_THREADS=14 TOP_BACKEND_THREADS=14`.
+(`TOP_BACKEND_THREADS`), the top's sign-off run on 10 jobs
+(`SIGNOFF_JOBS`) and the slice's on 4 (`SLICE_SIGNOFF_JOBS`). `make
+signoff` runs the slice's hand-off and sign-off beside the top's back end,
+and the top's sign-off beside the scan benches and the checks' timing
+sessions, with each step's log in `build/steps/`. Release 1.0 was built
+with `make signoff THREADS=14 BACKEND_THREADS=14` (steps then one after
+another), the top's sixth pass with `make top-backend THREADS=14
+BACKEND_THREADS=14 TOP_BACKEND_THREADS=14`, and its seventh pass with the
+same command from the sixth pass's finish stage.
 The sign-off command writes `runs/signoff.csv` (`--record`) and applies
 the release bars (`--release`) only in separate runs.
