@@ -32,7 +32,7 @@ SLICE_SDC_FILES := $(SLICE_SDC) $(filter-out $(SLICE_SDC),$(wildcard constraints
 SLICE_ENV := DESIGN=srx_slice OUT=$(S) THREADS=$(THREADS) TOP_LAYER=M6 SDC=$(SLICE_SDC)
 
 $(S)/synth.hash: private VARS = adders $(SLICE_ADDER_MAP)
-$(S)/synth.hash: $(SLICE_RTL) flow/synth.tcl flow/platform.tcl FORCE
+$(S)/synth.hash: $(SLICE_RTL) flow/synth.tcl flow/synth_map.tcl flow/platform.tcl FORCE
 	$(hash)
 $(S)/synth.v: $(S)/synth.hash
 	$(call run_log,DESIGN=srx_slice OUT=$(S) PERIOD_PS=$(PERIOD_PS) ADDER_MAP=$(SLICE_ADDER_MAP) RTL="$(SLICE_RTL)" $(YOSYS) -c flow/synth.tcl,$(S)/synth.log)
@@ -105,7 +105,7 @@ $(T)/slice_views/srx_slice_%.lib: $(SLICE_BACKEND_VIEWS)
 	cp $(V)/srx_slice_$(shell echo $* | tr A-Z a-z).lib $@
 
 $(T)/synth.hash: private VARS = keep_apart srx_half_sum
-$(T)/synth.hash: $(RTL) flow/synth.tcl flow/platform.tcl FORCE
+$(T)/synth.hash: $(RTL) flow/synth.tcl flow/synth_map.tcl flow/platform.tcl FORCE
 	$(hash)
 $(T)/synth.v: $(T)/synth.hash
 	$(call run_log,DESIGN=srx_top OUT=$(T) PERIOD_PS=$(PERIOD_PS) BLACKBOXES=srx_slice KEEP_APART=srx_half_sum RTL="$(RTL)" \
@@ -169,7 +169,7 @@ $(T)/global_route.odb: $(T)/global_route.hash
 	@convert mvg:$(T)/global_route_congestion.mvg -colors 32 $(T)/global_route_congestion.png
 
 # Cells of each unit, from a synthesis that keeps the hierarchy
-$(T)/units/unit_stat.txt: $(RTL) flow/unit_count.tcl flow/platform.tcl
+$(T)/units/unit_stat.txt: $(RTL) flow/unit_count.tcl flow/synth_map.tcl flow/platform.tcl
 	@mkdir -p $(@D)
 	$(call run_log,OUT=$(T)/units PERIOD_PS=$(PERIOD_PS) RTL="$(RTL)" $(YOSYS) -c flow/unit_count.tcl,$(T)/units/unit_count.log)
 

@@ -1,5 +1,6 @@
 yosys -import
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/synth_map.tcl
 
 set design $::env(DESIGN)
 set out $::env(OUT)
@@ -57,26 +58,11 @@ splitnets
 yosys rename -wire t:*DFF*
 
 # FLOPS
-set dont_use_args {}
-foreach cell $dont_use {
-  lappend dont_use_args -dont_use $cell
-}
-dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
-opt
+map_flops
 setundef -zero
 
 # LOGIC MAPPING
-set constraints $out/abc.constr
-set handle [open $constraints w]
-puts $handle "set_driving_cell [lindex $buffer_cell 0]"
-puts $handle "set_load 3.898"
-close $handle
-set liberty_args {}
-foreach lib $ss_libs {
-  lappend liberty_args -liberty $lib
-}
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
-  -constr $constraints -D $::env(PERIOD_PS)
+map_logic $out
 
 # CLEAN UP
 splitnets
@@ -84,9 +70,7 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$buffer_cell
 tee -o $out/synth_check.txt check
-foreach lib $macro_libs {
-  lappend liberty_args -liberty $lib
-}
+set liberty_args [liberty_args [concat $ss_libs $macro_libs]]
 foreach module $keep_apart {
   setattr -mod -unset keep_hierarchy $module
 }

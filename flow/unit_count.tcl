@@ -1,5 +1,6 @@
 yosys -import
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/synth_map.tcl
 
 set out $::env(OUT)
 file mkdir $out
@@ -21,23 +22,8 @@ hierarchy -check -top srx_top
 synth -top srx_top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE
-set dont_use_args {}
-foreach cell $dont_use {
-  lappend dont_use_args -dont_use $cell
-}
-dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
-opt
-set constraints $out/abc.constr
-set handle [open $constraints w]
-puts $handle "set_driving_cell [lindex $buffer_cell 0]"
-puts $handle "set_load 3.898"
-close $handle
-set liberty_args {}
-foreach lib $ss_libs {
-  lappend liberty_args -liberty $lib
-}
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
-  -constr $constraints -D $::env(PERIOD_PS)
+map_flops
+map_logic $out
 opt_clean -purge
 insbuf -buf {*}$buffer_cell
-tee -o $out/unit_stat.txt stat {*}$liberty_args -liberty $sram_lib
+tee -o $out/unit_stat.txt stat {*}[liberty_args [concat $ss_libs [list $sram_lib]]]
