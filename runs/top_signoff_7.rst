@@ -77,7 +77,7 @@ Sign-off
 
 .. code-block:: text
 
-   signoff run signoff/srx_top.toml -j 11 --record     (started at commit 75c150b, 29 min)
+   signoff run signoff/srx_top.toml -j 11 --record     (started at commit 75c150b, 26 min)
    PASS  slack        36 of 36 items passed, 268 s
    PASS  electrical   13 of 13 items passed, 266 s
    PASS  clocks       13 of 13 items passed, 531 s
@@ -100,6 +100,10 @@ Sign-off
    PASS  record       18 of 18 items passed, 0 s
    figures: the same as the --record run's
    SIGNOFF PASS srx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   signoff run signoff/srx_slice.toml -j 4 --release --out build/signoff_release/srx_slice
+                                                       (commit 6629dd8, 16 min, release 1.0's slice)
+   SIGNOFF PASS srx_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 The worst hold is the repaired path itself: +3.7 ps at FF in shift mode,
 ``fec_freeze`` to ``u_freeze.freeze_east``'s D input. Functional hold at
@@ -187,6 +191,3 @@ What failed or was not run
 - ``check-boundary-timing`` fails its 3 ps tolerance as in release 1.0 and
   the sixth pass (views up to 7.6 ps optimistic on slice-output hold at
   func SS, 44 rows in all).
-- The slice was not signed off again: its layout and every input of its
-  sign-off are those of the ``--release`` run at commit 261dc37 (SIGNOFF
-  PASS).

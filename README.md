@@ -20,8 +20,8 @@ from an empty `build/` at the current flow has not been run.
 - Slice: release 1.0 (commit e73a5d4, built by `make signoff` from a clean
   checkout with `build/` empty, `runs/release_1_0.rst`, release note in
   `doc/release_1_0.rst`). `signoff run signoff/srx_slice.toml --release`
-  gave **SIGNOFF PASS**, again at commit 261dc37 on the same layout; no
-  input of the slice's build or sign-off has changed since.
+  gave **SIGNOFF PASS**, and again at commits 261dc37 and 6629dd8 on the
+  same layout; no input of the slice's build or sign-off has changed since.
 - Top: seventh pass (`runs/top_signoff_7.rst`). The trunk to finish stages
   are the sixth pass's (`runs/top_signoff_6.rst`, scripts of 0e65562 on
   release 1.0's placement); the ECO stage and every step after it ran with
@@ -73,7 +73,8 @@ only).
 ### Closed
 
 - Sign-off of both levels: the slice's `--release` (release 1.0, and at
-  261dc37), the top's `--record` and `--release` on the seventh pass.
+  261dc37 and 6629dd8), the top's `--record` and `--release` on the
+  seventh pass.
 - The top's shift-mode hold at `fec_freeze` (sixth pass: -10.5 ps at FF):
   the ECO stage times port budgets against the reference registers that
   sign-off takes at each corner alone, and undoes threshold swaps that
@@ -91,6 +92,8 @@ only).
   unreadable data. The copies in `runs/reports/` come from the seventh pass.
 - `make handoff` writes both levels' hand-off with the constraints resolved
   for each mode and corner; `check-handoff` passed on the seventh pass.
+- Synthesis and the unit count share their mapping steps
+  (`flow/synth_map.tcl`); both levels' netlists came out byte-identical.
 - `make signoff` ran from an empty `build/` on 14 threads in 4 h 53 min
   at commit e73a5d4 (`runs/release_1_0.rst`). It now runs independent
   steps side by side (`flow/signoff.sh`).
@@ -118,7 +121,6 @@ only).
 - The sign-off charges each SRAM its Liberty power plus the 3 mW of the
   locked limits (5.5 to 6.8 mW) rather than 3 mW; the grid passes with the
   larger figure.
-- `flow/unit_count.tcl` repeats the mapping steps of `flow/synth.tcl`.
 
 ## Layout of the repository
 
