@@ -106,6 +106,15 @@ only).
 - `check-boundary-timing` fails its 3 ps tolerance (seventh pass: views up
   to 7.6 ps optimistic on slice-output hold at func SS, 44 rows over the
   tolerance). Flat timing of both levels is the reference, and it passes.
+  A probe on one path (`u_slice1/grad_out[112]`, func SS, sta on the
+  seventh pass) shows where the slice outputs differ: the view's
+  clock-to-output arc is one table (210.0 ps), which the top derates to
+  199.5 and 220.5 ps, while flat timing gives 193.0 and 225.5 ps for the
+  same stretch (the slice's clock tree, the flop and its output inverter),
+  a spread wider than the 5% derates (likely the early and late slews,
+  which one table cannot carry), so the view is optimistic on both checks.
+  Not changed: a wider derate on the slices' arcs in the top's constraints
+  would change the layout that the release run is to reproduce.
 - The shift-mode hold at `fec_freeze` is met by 3.7 ps only: the same
   buffers carry the path's functional setup at SS, and each of the ECO
   stage's two sessions times one mode.
