@@ -191,3 +191,30 @@ What failed or was not run
 - ``check-boundary-timing`` fails its 3 ps tolerance as in release 1.0 and
   the sixth pass (views up to 7.6 ps optimistic on slice-output hold at
   func SS, 44 rows in all).
+
+Trial of make signoff from an empty build/
+------------------------------------------
+
+To try the side-by-side steps of ``flow/signoff.sh`` and whether the
+stages repeat, ``make signoff THREADS=14 BACKEND_THREADS=14
+TOP_BACKEND_THREADS=14 SIGNOFF_FLAGS=--record`` was started at 11:31 in a
+clean clone of commit c2e8d38 with ``build/`` empty. It was stopped during
+the top's finish stage, two hours later, to land this work; it is not a
+release run.
+
+.. code-block:: text
+
+   step            start   minutes  result
+   slice-backend   11:31   39       passed
+   top-backend     12:10   (stopped in the finish stage at about 13:40)
+   slice-handoff   12:10   6        passed, beside top-backend
+   signoff-slice   12:17   17       SIGNOFF PASS srx_slice, 27 passed (--record), beside top-backend
+
+Stage databases compared by checksum with this pass's build: the slice's
+synthesis netlist and every slice database to ``final.odb`` were
+byte-identical, as were the top's synthesis netlist, floorplan, placement,
+scan stitch, trunk, tree and ``route.odb`` (the route stage's output, the
+same as the sixth pass's). ``shift_hold.odb`` differed, as expected: the
+copy in this pass's build is the one that the stray shift-stage run had
+rewritten, and the route stage built from the trial's came out identical.
+The GDS and SPEF files differ in their headers' dates.
