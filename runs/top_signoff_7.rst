@@ -199,14 +199,15 @@ To try the side-by-side steps of ``flow/signoff.sh`` and whether the
 stages repeat, ``make signoff THREADS=14 BACKEND_THREADS=14
 TOP_BACKEND_THREADS=14 SIGNOFF_FLAGS=--record`` was started at 11:31 in a
 clean clone of commit c2e8d38 with ``build/`` empty. It was stopped during
-the top's finish stage, two hours later, to land this work; it is not a
-release run.
+the top's finish stage at 13:49 to land this work; it is not a release
+run.
 
 .. code-block:: text
 
    step            start   minutes  result
    slice-backend   11:31   39       passed
-   top-backend     12:10   (stopped in the finish stage at about 13:40)
+   top-backend     12:10   stopped at 13:49 in the finish stage, whose route had stopped
+                           on DRT-1231 at hold_status[6]/SE as in the sixth pass
    slice-handoff   12:10   6        passed, beside top-backend
    signoff-slice   12:17   17       SIGNOFF PASS srx_slice, 27 passed (--record), beside top-backend
 
