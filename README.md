@@ -104,17 +104,35 @@ only).
   `--release` runs on its layouts. The seventh pass took the slice and the
   top's stages up to finish from earlier builds by content.
 - `check-boundary-timing` fails its 3 ps tolerance (seventh pass: views up
-  to 7.6 ps optimistic on slice-output hold at func SS, 44 rows over the
-  tolerance). Flat timing of both levels is the reference, and it passes.
-  A probe on one path (`u_slice1/grad_out[112]`, func SS, sta on the
-  seventh pass) shows where the slice outputs differ: the view's
-  clock-to-output arc is one table (210.0 ps), which the top derates to
-  199.5 and 220.5 ps, while flat timing gives 193.0 and 225.5 ps for the
-  same stretch (the slice's clock tree, the flop and its output inverter),
-  a spread wider than the 5% derates (likely the early and late slews,
-  which one table cannot carry), so the view is optimistic on both checks.
-  Not changed: a wider derate on the slices' arcs in the top's constraints
-  would change the layout that the release run is to reproduce.
+  to 7.6 ps optimistic on slice-output hold and 20.4 ps on setup at func
+  SS, 46.1 ps on the neighbour buses, 44 rows over the tolerance). Flat
+  timing of both levels is the reference, and it passes. Probes with sta
+  on the seventh pass's databases (func SS) found two causes:
+  1. The slice's clock path. Flat timing gives the stretch from a slice's
+     clock pin through its tree, the flop and its output inverter 193.0 ps
+     early and 225.5 ps late (`u_slice1/grad_out[112]`); the view's arc is
+     one table (210.0 ps), which the top derates by 5% to 199.5 and
+     220.5 ps. The flat early and late delays part by more than the
+     derates because the two edges also differ in slew all down the tree
+     (98.4 and 104.4 ps at the top's clock mux). This is the floor of every
+     output's difference: each of the 1,792 `to_spine_e6` pins is 4.1 to
+     7.6 ps optimistic on hold at SS.
+  2. Outputs whose driver sits far from its pin. The slice's SPEF has nine
+     output nets with more than 1 kOhm between driver and pin
+     (`eb_depth[0..4]`, `eb_ready`, `nbr_out[2]`, `nbr_out[4]`,
+     `dec_out[7]`; up to 2.4 kOhm and 12.8 fF; read by a probe script
+     that the project does not keep). The view folds that wire
+     into its arc and its pin's load, not into a resistance in series with
+     the top's net, so the top's first buffer sees a sharper edge than flat
+     timing gives it (at `u_slice3/eb_depth[2]`: 107 ps against 183 ps of
+     input slew, and the endpoint's arrival 20.4 ps earlier). These pins, with `grad_out[151]`
+     (965 Ohm), hold the largest setup rows of `to_other`, `to_gather`,
+     `to_spine_e6` and `neighbour`.
+  The fixes change the layouts that the release run reproduces, so they
+  wait for the next build: buffers beside the slice's output pins, so
+  that a view's arc ends at a driver next to its pin, and a derate on the
+  views' arcs in the top's constraints as wide as the slice's own early
+  and late spread. The scan pins' rows (up to 135.8 ps) were not analysed.
 - The shift-mode hold at `fec_freeze` is met by 3.7 ps only: the same
   buffers carry the path's functional setup at SS, and each of the ECO
   stage's two sessions times one mode.
