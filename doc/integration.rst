@@ -132,13 +132,13 @@ other, because ``scan_clk`` drives both trees in shift mode.
      - final layout
    * - ``clk_dsp`` insertion, pin to any register of either level
      - 595 ps
-     - 532.4 ps (SS), 344.7 ps (FF)
+     - 535.9 ps (SS), 350.7 ps (FF)
    * - ``clk_dsp`` skew over the same registers
      - 100 ps
-     - 87.8 ps (SS), 70.6 ps (FF)
+     - 92.5 ps (SS), 76.6 ps (FF)
    * - regional gate outputs, latest and spread
      - 260 ps, 25 ps
-     - 232.2 ps and 3.4 ps (SS), 150.1 ps and 3.8 ps (FF)
+     - 233.2 ps and 3.4 ps (SS), 150.8 ps and 3.8 ps (FF)
    * - ``clk_adc`` skew, each converter clock
      - 80 ps
      - 14.5 ps (SS), 6.1 ps (FF)
@@ -298,7 +298,7 @@ taken at 3 mW.
      - 0.28% VDD, 0.26% VSS
    * - top, worst static drop per rail
      - 2%
-     - 1.07% VDD, 0.98% VSS
+     - 1.10% VDD, 1.01% VSS
    * - sum at a slice's supply pins
      - 3%
      - 1.11% VDD, 1.09% VSS
@@ -307,7 +307,7 @@ taken at 3 mW.
      - 9.87 mW
    * - power of the block, workload activity
      -
-     - 121.8 mW (TT), with each SRAM charged 5.5 to 6.8 mW
+     - 121.9 mW (TT), with each SRAM charged 5.5 to 6.8 mW
 
 Resets
 ------
@@ -470,11 +470,12 @@ into every arc.
 Known limits
 ------------
 
-* The slice passes the sign-off command's release run. The top's release
-  run fails on slew alone: four pins of the clk_fab test mux's net and of
-  the east tap broadcast are over 320 ps at SS (367.8 ps at worst), and one
-  at TT and FF (runs/release_1_0.rst). The top of release 1.0 is therefore
-  not signed off, and its layout will be built again.
+* Both levels pass the sign-off command's release run (runs/release_1_0.rst).
+  The top's least hold margin is 3.7 ps at FF in shift mode, from the
+  ``fec_freeze`` port to ``u_freeze.freeze_east``, against the shift
+  mode's input budget (every input changes no earlier than the scan
+  clock's edge at the block's registers), so in shift mode the chip must
+  not let ``fec_freeze`` change before that edge.
 * The SRAM has only a typical timing view, so SS and FF timing through it
   carries a 10% derate, and every figure that depends on it is an estimate.
   The PDK has no layout for it, so the GDS holds empty SRAM cells, and the
@@ -494,9 +495,14 @@ Known limits
 * Only shift is constrained in test mode. Capture on ``scan_clk`` is not
   timed.
 * Timing the top with the slice's Liberty view is optimistic against flat
-  timing of both levels: by up to 7.7 ps for hold at slice outputs and up
-  to 94.5 ps for setup on the neighbour buses at SS (runs/top_signoff_5.rst,
-  boundary check). Flat timing of both levels is the reference, and it is
+  timing of both levels: by up to 7.6 ps for hold at slice outputs, 20.4 ps
+  for setup at the slice outputs with the longest wires inside the slice,
+  and 46.1 ps for setup on the neighbour buses (runs/release_1_0.rst,
+  boundary check). The view's clock-to-output arcs are single tables that
+  carry neither the slice tree's early and late slews nor the resistance
+  of an output's wire inside the slice. A chip that times the block with
+  the views should add those figures to its hold and setup margins at the
+  block's outputs. Flat timing of both levels is the reference, and it is
   met in both modes at SS and FF.
 * In shift mode the scan clock reaches each slice's two clock pins along
   separate paths, which part at the scan clock's port gate. The slice's

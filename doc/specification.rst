@@ -597,7 +597,8 @@ mode: the slice's shift constraints name the D inputs of
 buffers alone and that the cell's next state does not depend on D while SE
 is high. Setup stays timed. With these D inputs left out, the worst flat
 shift-mode hold at FF was +1.75 ps on the fourth pass's layout, +2.0 ps
-on the fifth's (``top_signoff_5``) and +4.1 ps on release 1.0's
+on the fifth's (``top_signoff_5``), +4.1 ps on the first build of
+release 1.0 (``release_1_0_rc1``) and +4.1 ps on release 1.0
 (``release_1_0``).
 
 Port budgets of the slice
@@ -1131,6 +1132,8 @@ against 5,766 and 391 before the chains ran by clock net. With the gate
 copies (fourth pass) the tree stage read a skew of 43.1 ps at SS across
 both levels, and the final layout 65.9 ps at SS and 70.1 ps at FF, with
 ``clk_dsp`` at most 515.6 ps after the port (``top_signoff_4``, and
-unchanged by the fifth pass's ECO stage, ``top_signoff_5``). Release 1.0,
-built from one commit, reads 87.8 ps and 70.6 ps of skew and at most
-532.4 ps of insertion (``release_1_0``).
+unchanged by the fifth pass's ECO stage, ``top_signoff_5``). The first
+build of release 1.0 from one commit read 87.8 ps and 70.6 ps of skew and
+at most 532.4 ps of insertion (``release_1_0_rc1``); release 1.0 reads
+92.5 ps and 76.6 ps of skew and at most 535.9 ps of insertion
+(``release_1_0``).

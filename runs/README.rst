@@ -261,9 +261,9 @@ is the placed cell area with taps, without macros.
      - 0
      - 0 router markers; 0 judged in the deck
      - 5,692.6 (sign-off)
-   * - `release_1_0 <release_1_0.rst>`_
+   * - `release_1_0_rc1 <release_1_0_rc1.rst>`_
      - both, 2
-     - release 1.0: make signoff from a clean checkout at e73a5d4; slice --release SIGNOFF PASS, top --release SIGNOFF FAIL on clock-path slew (4 pins)
+     - release 1.0, first build: make signoff from a clean checkout at e73a5d4; slice --release SIGNOFF PASS, top --release SIGNOFF FAIL on clock-path slew (4 pins)
      - +11.5 (slice), +7.9 (top; flat +7.9), func SS
      - 0
      - +13.0 (slice), +4.1 (top), FF; flat across levels +4.1 (FF)
@@ -272,7 +272,7 @@ is the placed cell area with taps, without macros.
      - 3,962.1 (slice), 5,746.0 (top), sign-off
    * - `top_signoff_6 <top_signoff_6.rst>`_
      - top, 2
-     - sixth pass: trunk stage on from release 1.0's placement (clk_fab mux, SRAM clock lines, slew split in the ECO); --record SIGNOFF OPEN on one shift-mode hold item
+     - sixth pass: trunk stage on from the first build of release 1.0's placement (clk_fab mux, SRAM clock lines, slew split in the ECO); --record SIGNOFF OPEN on one shift-mode hold item
      - +10.3 (sign-off and flat, func SS)
      - 0
      - -10.5 (sign-off, shift FF, fec_freeze); func +4.2 flat (FF)
@@ -288,3 +288,12 @@ is the placed cell area with taps, without macros.
      - 0
      - 0 in sign-off's routing and deck checks
      - 5,799.1 (sign-off)
+   * - `release_1_0 <release_1_0.rst>`_
+     - both, 2
+     - release 1.0: make signoff from a clean checkout at 957a626 (3 h 46 min), databases byte-identical to the seventh pass; slice and top --release SIGNOFF PASS
+     - +11.5 (slice), +10.2 (top; flat +10.2), func SS
+     - 0
+     - +13.0 (slice), +3.7 (top, shift FF, fec_freeze); flat across levels +4.1 (FF)
+     - 0
+     - 0 in sign-off's routing and deck checks at both levels
+     - 3,962.1 (slice), 5,799.1 (top), sign-off

@@ -1,7 +1,7 @@
 Top: sixth pass, the tree stage again for the clock-path slew
 ==============================================================
 
-Release 1.0 (``release_1_0``) signed off the slice, and the top's
+The first build of release 1.0 (``release_1_0_rc1``) signed off the slice, and the top's
 ``--release`` run failed on ``electrical`` alone: four pins over the 320 ps
 slew limit at SS, three of them on the net of the clk_fab test mux. This
 pass builds the top again from the trunk stage with the scripts of commit

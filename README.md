@@ -10,38 +10,35 @@ eight hardened slices (`srx_slice`, two symbols each) around a top
 (`srx_top`) that holds gradient reduction, the tap accumulators, the
 sequencer, the AHB-Lite register port, four SRAMs and the clock trunk.
 
-![Final top layout of the seventh pass: eight slices in two rows beside the 40 um spine](runs/top_final_7.png)
+![Final top layout of release 1.0: eight slices in two rows beside the 40 um spine](runs/release_1_0.png)
 
 ## Status
 
-Both levels are signed off on the layouts described below; the release
-from an empty `build/` at the current flow has not been run.
+Release 1.0 is signed off at both levels. It was built by `make signoff`
+from commit 957a626 in a clean checkout with `build/` empty, in 3 h 46 min
+on 14 threads (`runs/release_1_0.rst`, release note in
+`doc/release_1_0.rst`). On its layouts `signoff run
+signoff/srx_slice.toml --release` and `signoff run signoff/srx_top.toml
+--release` each gave **SIGNOFF PASS** (28 and 30 checks passed), as did
+the `--record` runs of `make signoff` (27 and 29). `make signoff` itself
+ends with its `checks` step failed, on the own check `boundary-timing`
+alone (see Open). The commits after 957a626 change documents and run
+records only.
 
-- Slice: release 1.0 (commit e73a5d4, built by `make signoff` from a clean
-  checkout with `build/` empty, `runs/release_1_0.rst`, release note in
-  `doc/release_1_0.rst`). `signoff run signoff/srx_slice.toml --release`
-  gave **SIGNOFF PASS**, and again at commits 261dc37 and 6629dd8 on the
-  same layout; no input of the slice's build or sign-off has changed since.
-- Top: seventh pass (`runs/top_signoff_7.rst`). The trunk to finish stages
-  are the sixth pass's (`runs/top_signoff_6.rst`, scripts of 0e65562 on
-  release 1.0's placement); the ECO stage and every step after it ran with
-  the scripts of commit 7c53b31. `signoff run signoff/srx_top.toml
-  --record` (started at 75c150b) gave **SIGNOFF PASS**, 29 checks passed;
-  `signoff run signoff/srx_top.toml --release` (at 6629dd8) gave
-  **SIGNOFF PASS**, 30 checks passed.
+Every database and netlist of the run that was compared came out
+byte-identical to the seventh pass's (`runs/top_signoff_7.rst`), which had
+been built in steps: the sixth pass fixed the clock-path slew that failed
+the first build of release 1.0 (`runs/release_1_0_rc1.rst`, commit
+e73a5d4), and the seventh the shift-mode hold at `fec_freeze`.
 
-Release 1.0's top failed `electrical` (clock-path slew); the sixth pass
-fixed that and missed one shift-mode hold at FF (`fec_freeze`, -10.5 ps),
-which the seventh pass fixes in the ECO stage.
-
-In the table, the slice's figures come from release 1.0, and the top's
-sign-off figures and those of the own checks (run by hand on its layout)
-from the seventh pass.
+The figures in the table come from release 1.0: sign-off's from its
+`--release` runs, and those of the own checks from `make signoff`'s
+`checks` step on its layouts.
 
 | target | limit | measured |
 |---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.0, `--release`), setup +11.5 ps (SS), hold +13.0 ps (FF) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS (seventh pass, `--record` and `--release`), setup +10.2 ps (SS), hold +3.7 ps (FF, shift) |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.0, `--record` and `--release`), setup +11.5 ps (SS), hold +13.0 ps (FF) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.0, `--record` and `--release`), setup +10.2 ps (SS), hold +3.7 ps (FF, shift) |
 | uncertainty, OCV | 27 ps setup, 10 ps hold, 5% | applied in every constraint file and in sign-off |
 | FEC ports | 578 ps out; freeze in 578 ps max, 50 ps min | met in sign-off's slack, both modes (`fec_freeze` hold in shift mode +3.7 ps at FF) |
 | samples | 400 ps max, 89 ps min from clk_adc at the port | met in sign-off's slack of both levels |
@@ -59,28 +56,29 @@ from the seventh pass.
 | outline | about 2 to 1 | 423.984 x 222.000 um (94,124 um2), 1.91 to 1 |
 | global and detailed route | no overflow, no DRC marker | 0 overflow; 0 markers in sign-off's deck and routing checks at both levels |
 | mutants, coverage | 85% / 70%, 90% | top 90% of all and 95% of control caught; 98.5% lines, 96.6% branches |
-| scan | every chain shifts | 18 of 18 chains (the top's scan bench on the seventh pass's netlists) |
+| scan | every chain shifts | 18 of 18 chains (the top's scan bench on release 1.0's netlists) |
 | cells | 22,000 a slice, 16,000 top (estimates) | 28,082 a slice and 33,318 top synthesized; 30,414 a slice and 40,758 top placed |
 
 `TAPS` is 2: the first synthesis with the stock script counted 22,617 cells
 a slice at 2, 31,219 at 3 and 40,325 at 4 (`runs/first_synthesis.rst`). The
 top's count is about twice its estimate, mostly from the reduction and the
 accumulators (specification, Size of the top), and is reported as it is.
-Power is 121.9 mW for the block at TT (seventh pass) with the workload's activity, of which
+Power is 121.9 mW for the block at TT (release 1.0) with the workload's activity, of which
 the SRAMs are charged 5.5 to 6.8 mW each (an estimate: their model is typical
 only).
 
 ### Closed
 
-- Sign-off of both levels: the slice's `--release` (release 1.0, and at
-  261dc37 and 6629dd8), the top's `--record` and `--release` on the
-  seventh pass.
+- Release 1.0: `make signoff` from a clean checkout with `build/` empty at
+  957a626 (3 h 46 min; every step passed but the own checks, on
+  `boundary-timing`), and both levels' `--release` runs on its layouts:
+  **SIGNOFF PASS** each.
 - The top's shift-mode hold at `fec_freeze` (sixth pass: -10.5 ps at FF):
   the ECO stage times port budgets against the reference registers that
   sign-off takes at each corner alone, and undoes threshold swaps that
   setup does not need (the functional session had taken that path's hold
   buffers to SLVT). Met by 3.7 ps; the pending list is empty.
-- The top's clock-path slew (release 1.0): the clk_fab test mux is sized
+- The top's clock-path slew (first build of release 1.0): the clk_fab test mux is sized
   and locked by the trunk stage, SRAM clock lines hang on buffer outputs
   only, and the ECO stage splits data pins that break the slew limit on the
   extracted wires.
@@ -89,25 +87,23 @@ only).
 - The deliverable reports (insertion and skew across both levels, the ten
   regional gates, every clock-gate enable, `clk_adc` skew) are written by
   `make` at SS and FF, fail on a row over its limit and stop on missing or
-  unreadable data. The copies in `runs/reports/` come from the seventh pass.
+  unreadable data. The copies in `runs/reports/` come from release 1.0.
 - `make handoff` writes both levels' hand-off with the constraints resolved
-  for each mode and corner; `check-handoff` passed on the seventh pass.
+  for each mode and corner; `check-handoff` passed on release 1.0.
 - Synthesis and the unit count share their mapping steps
   (`flow/synth_map.tcl`); both levels' netlists came out byte-identical.
-- `make signoff` ran from an empty `build/` on 14 threads in 4 h 53 min
-  at commit e73a5d4 (`runs/release_1_0.rst`). It now runs independent
-  steps side by side (`flow/signoff.sh`).
+- `make signoff` runs independent steps side by side (`flow/signoff.sh`):
+  release 1.0 took 3 h 46 min, against 4 h 53 min for its first build, whose
+  steps ran one after another.
 
 ### Open
 
-- A `make signoff` from an empty `build/` with the current flow, and the
-  `--release` runs on its layouts. The seventh pass took the slice and the
-  top's stages up to finish from earlier builds by content.
-- `check-boundary-timing` fails its 3 ps tolerance (seventh pass: views up
+- `check-boundary-timing` fails its 3 ps tolerance (release 1.0: views up
   to 7.6 ps optimistic on slice-output hold and 20.4 ps on setup at func
   SS, 46.1 ps on the neighbour buses, 44 rows over the tolerance). Flat
   timing of both levels is the reference, and it passes. Probes with sta
-  on the seventh pass's databases (func SS) found two causes:
+  on the seventh pass's databases (func SS; release 1.0's are the same)
+  found two causes:
   1. The slice's clock path. Flat timing gives the stretch from a slice's
      clock pin through its tree, the flop and its output inverter 193.0 ps
      early and 225.5 ps late (`u_slice1/grad_out[112]`); the view's arc is
@@ -136,13 +132,13 @@ only).
 - The shift-mode hold at `fec_freeze` is met by 3.7 ps only: the same
   buffers carry the path's functional setup at SS, and each of the ECO
   stage's two sessions times one mode.
-- Hold buffers: 3,834 on the seventh pass (3,188 in release 1.0). The route
+- Hold buffers: 3,834 in release 1.0 (3,188 in its first build). The route
   stage of the sixth pass added 1,409 (682 before), 1,010 of them between
   the slices' outputs and the E6 pair registers, because the free group's
   tree came out about 7 ps later at global route; the cause of that is not
   known. The same registers set the `clk_dsp` skew (92.5 ps of 100).
 - The ECO stage routes over the whole die in most sessions (451 and 81
-  nets in the seventh pass).
+  nets in release 1.0).
 - Mutants: the survivors change no output in any cycle (module-level proofs,
   not kept in the project); the bench cannot catch them.
 - The sign-off charges each SRAM its Liberty power plus the 3 mW of the
@@ -196,9 +192,11 @@ end runs on four threads (`BACKEND_THREADS`), the top's on 14
 signoff` runs the slice's hand-off and sign-off beside the top's back end,
 and the top's sign-off beside the scan benches and the checks' timing
 sessions, with each step's log in `build/steps/`. Release 1.0 was built
-with `make signoff THREADS=14 BACKEND_THREADS=14` (steps then one after
-another), the top's sixth pass with `make top-backend THREADS=14
-BACKEND_THREADS=14 TOP_BACKEND_THREADS=14`, and its seventh pass with the
-same command from the sixth pass's finish stage.
+with `make signoff THREADS=14 BACKEND_THREADS=14 TOP_BACKEND_THREADS=14
+SIGNOFF_FLAGS=--record`, and its `--release` runs with `signoff run
+signoff/<level>.toml --release --out build/signoff_release/<level>`
+(`runs/release_1_0.rst`). At these thread counts the stages repeat
+exactly: release 1.0 reproduced the seventh pass's databases byte for
+byte. Other counts were not tried for that.
 The sign-off command writes `runs/signoff.csv` (`--record`) and applies
 the release bars (`--release`) only in separate runs.
