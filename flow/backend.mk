@@ -61,6 +61,8 @@ $(S)/finish.hash: $(S)/route.odb $(S)/route_extract.hash flow/slice/finish.tcl $
 	$(hash)
 $(S)/final.odb $(S)/final.def $(S)/final.v $(S)/final.spef &: $(S)/finish.hash | $(S)/route.spef
 	$(call run_log,$(BACKEND_ENV) IN=$(S)/route.odb SPEF=$(S)/route.spef $(OPENROAD) flow/slice/finish.tcl,$(S)/finish.log)
+$(S)/port_resistance.rpt: $(S)/final.spef flow/slice/port_resistance.py
+	$(call run_log,python3 flow/slice/port_resistance.py $(S)/final.spef $@,$(S)/port_resistance.log)
 $(S)/final.gds: $(S)/final.def
 	$(call run_log,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(S)/klayout.lyt --lef-files $(SLICE_LEFS) --reference-dir $(S),$(S)/klayout_tech.log)
@@ -110,7 +112,7 @@ slice-scan-stitch: $(S)/scan_stitch.odb
 slice-cts: $(S)/cts.odb
 slice-shift-hold: $(S)/shift_hold.odb
 slice-route: $(S)/route.odb
-slice-finish: $(S)/final.odb $(S)/final.gds
+slice-finish: $(S)/final.odb $(S)/final.gds $(S)/port_resistance.rpt
 slice-gds: $(S)/final.gds
 slice-views: $(SLICE_BACKEND_VIEWS)
 slice-backend: slice-finish slice-views slice-scan-sim

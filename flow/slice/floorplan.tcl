@@ -139,5 +139,53 @@ set ::env(MACRO_ROWS_HALO_X) 2
 set ::env(MACRO_ROWS_HALO_Y) 2
 source $platform/openRoad/tapcell.tcl
 
+# PORT BANDS
+# Global placement keeps logic out of a band four rows deep behind each edge's pins, and the tree stage puts
+# every port's buffer there. Without it, placement packs the rows under the north pins to about 90%. The
+# blockages are soft, because a hard one takes the taps and row ends under it out of their rows.
+set band [expr {round(4 * 0.270 * $dbu)}]
+set reach [expr {round(1.0 * $dbu)}]
+set core_box [[ord::get_db_block] getCoreArea]
+set spans [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getName] in {clk_dsp clk_adc}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set side_dbu [expr {round($side * $dbu)}]
+  if {[$box yMax] >= $side_dbu} {
+    set edge north
+    set along [expr {([$box xMin] + [$box xMax]) / 2}]
+  } elseif {[$box yMin] <= 0} {
+    set edge south
+    set along [expr {([$box xMin] + [$box xMax]) / 2}]
+  } elseif {[$box xMin] <= 0} {
+    set edge west
+    set along [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set edge east
+    set along [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[dict exists $spans $edge]} {
+    lassign [dict get $spans $edge] low high
+    dict set spans $edge [list [expr {min($low, $along)}] [expr {max($high, $along)}]]
+  } else {
+    dict set spans $edge [list $along $along]
+  }
+}
+dict for {edge span} $spans {
+  lassign $span low high
+  set low [expr {$low - $reach}]
+  set high [expr {$high + $reach}]
+  switch $edge {
+    north { set box [list $low [expr {[$core_box yMax] - $band}] $high [$core_box yMax]] }
+    south { set box [list $low [$core_box yMin] $high [expr {[$core_box yMin] + $band}]] }
+    west  { set box [list [$core_box xMin] $low [expr {[$core_box xMin] + $band}] $high] }
+    east  { set box [list [expr {[$core_box xMax] - $band}] $low [$core_box xMax] $high] }
+  }
+  [odb::dbBlockage_create [ord::get_db_block] {*}$box] setSoft
+  puts "port band $edge: [join [lmap value $box {format %.3f [expr {$value / double($dbu)}]}] { }]"
+}
+
 write_checkpoint floorplan
 report_stage floorplan
