@@ -79,6 +79,19 @@ $(SLICE_BACKEND_VIEWS) &: $(V)/views.hash
 	$(call run_log,$(BACKEND_ENV) OUT=$(V) IN=$(S)/final.odb SPEF=$(S)/final.spef CORNER=TT $(OPENROAD) flow/slice/views.tcl,$(V)/views_tt.log)
 	$(call run_log,$(BACKEND_ENV) OUT=$(V) IN=$(S)/final.odb SPEF=$(S)/final.spef CORNER=FF $(OPENROAD) flow/slice/views.tcl,$(V)/views_ff.log)
 
+# CLOCK SPREAD
+# The slice's own early and late clock to output timing at each corner, against the views' arcs and the derates that
+# the top's constraints give them. The reports end in a verdict, which make check-clock-spread judges.
+TOP_COMMON_SDC := constraints/srx_top.common.sdc
+SLICE_SPREAD := $(V)/clock_spread_ss.rpt $(V)/clock_spread_tt.rpt $(V)/clock_spread_ff.rpt
+$(V)/clock_spread.hash: $(S)/final.odb $(S)/final.spef $(SLICE_BACKEND_VIEWS) flow/slice/clock_spread.tcl $(FLOW_COMMON) \
+  $(SLICE_SDC_FILES) $(TOP_COMMON_SDC) FORCE
+	$(hash)
+$(SLICE_SPREAD) &: $(V)/clock_spread.hash
+	$(call run_log,$(BACKEND_ENV) OUT=$(V) IN=$(S)/final.odb SPEF=$(S)/final.spef CORNER=SS TOP_SDC=$(TOP_COMMON_SDC) $(OPENROAD) flow/slice/clock_spread.tcl,$(V)/clock_spread_ss.log)
+	$(call run_log,$(BACKEND_ENV) OUT=$(V) IN=$(S)/final.odb SPEF=$(S)/final.spef CORNER=TT TOP_SDC=$(TOP_COMMON_SDC) $(OPENROAD) flow/slice/clock_spread.tcl,$(V)/clock_spread_tt.log)
+	$(call run_log,$(BACKEND_ENV) OUT=$(V) IN=$(S)/final.odb SPEF=$(S)/final.spef CORNER=FF TOP_SDC=$(TOP_COMMON_SDC) $(OPENROAD) flow/slice/clock_spread.tcl,$(V)/clock_spread_ff.log)
+
 # SCAN SHIFT SIMULATION
 # The kit's models are for RVT only, so a copy for each flavour is made in the build folder. Each flop's output
 # gets a unit delay there, so that a flop behind more clock buffers still samples its neighbour's old value.
@@ -112,7 +125,7 @@ slice-shift-hold: $(S)/shift_hold.odb
 slice-route: $(S)/route.odb
 slice-finish: $(S)/final.odb $(S)/final.gds
 slice-gds: $(S)/final.gds
-slice-views: $(SLICE_BACKEND_VIEWS)
+slice-views: $(SLICE_BACKEND_VIEWS) $(SLICE_SPREAD)
 slice-backend: slice-finish slice-views slice-scan-sim
 
 FORCE:
