@@ -680,6 +680,84 @@ In func mode the chains hold functional data, so the scan ports are timed
 on the clock of their chain with the spine budget. Every port is driven by
 a BUFx4_ASAP7_75t_R and loaded with 4 fF, as at the top.
 
+Slice views at the top
+----------------------
+
+The top reads each slice through its timing view, which
+``write_timing_model`` writes from the final layout and its SPEF, one corner
+a session. A view's clock to output arc is one table over the load at the
+pin. It gives the slice's nominal late timing from an ideal clock edge at the
+pin, and the top derates it like the arc of any cell.
+
+Inside the slice the early and late timing part by more than the top's 5%.
+The tree's pins have different early and late loads, so the slews and delays
+differ all the way down the tree, and the early path to an output may start
+at another register than the late one (``eb_depth``). The clock also reaches
+the pin with a slope. We therefore measure the spread on the slice's
+extracted tree at each corner and derate the views' arcs by it in the top's
+constraints.
+
+``flow/slice/clock_spread.tcl`` runs in the views stage, one session a
+corner, on ``final.odb`` and ``final.spef`` with the slice's functional
+constraints and their OCV. For each edge of every output it takes the
+earliest and the latest arrival from a register, counted from the clock at
+the pin, at two clock edges: the ideal edge of the view, and the edge of the
+constraints' port driver (BUFx4_ASAP7_75t_R, 44 ps at the ``clk_dsp`` pin at
+SS). The reference is the latest arrival without derates at the ideal edge,
+which is what the arc models. The early factor is the lowest ratio of early
+arrival to reference over the 538 output edges, and the late factor the
+highest ratio of late arrival to reference. Each gets a margin of 0.005 and
+is rounded outward to the next 0.005. On release 1.0's slice:
+
+======  ==========================  ==============================  =============
+corner  early factor                late factor                     derates
+======  ==========================  ==============================  =============
+SS      0.8973 (``eb_depth[0]``)    1.0922 (``grad_out[104]``)      0.890, 1.100
+TT      0.9024 (``eb_depth[0]``)    1.0810 (``grad_out[58]``)       0.895, 1.090
+FF      0.9085 (``eb_depth[0]``)    1.0733 (``grad_out[58]``)       0.900, 1.080
+======  ==========================  ==============================  =============
+
+The ideal edge sets the early factors and the driver's edge the late ones.
+The top's tree brings a sharper edge to the slice pins than the driver does
+(11.3 ps at ``u_slice1/clk_dsp``, func SS), so the late factor is an upper
+bound. Flat timing of release 1.0 gives 224.3 ps late from that pin to
+``u_slice1/grad_out[112]`` against an arc of 211.6 ps at its load (1.060), so
+the late derate is about 8 ps pessimistic there.
+
+A session that loads SS and FF together takes a cell's derate from the
+library that it linked, so derates for each corner's view would not reach
+the FF corner of the flow's sessions. The constraints therefore give every
+view the widest pair, 0.890 early and 1.100 late (``slice_view_derates``),
+which the flow, sign-off and the hand-off SDC read alike. At FF this costs
+the hold of a slice output about 1% of its arc (about 1.2 ps). The hold
+repair's own margin at slice outputs (Clock tree of the top) is applied on
+top of the constraints in its sessions only.
+
+The same session also compares the arrivals with the view's arc itself at
+the constraints' 4 fF, and its report fails if an early arrival is below
+0.890 of its arc or a late one above 1.100. ``make check-clock-spread``
+judges the three reports, and it fails as well if a report was measured
+against other derates than the constraints give.
+
+The check fails on release 1.0's slice (late arrival 1.260 of the arc at
+``grad_out[43]`` at SS, 498 of 538 output edges above 1.100), because the
+arcs themselves lie 0.2% to 16% below the slice's nominal timing. The gap
+grows with the resistance between an output's driver and its pin, which is
+the second cause of the views' optimism, and which the derates are not meant
+to cover. Only the outputs with less than 100 Ohm are modelled within 0.3%.
+Here the resistance is the sum of the resistors of the pin's net in the SPEF
+(release 1.0, SS):
+
+==============  ============  ======================  ==========
+resistance      output edges  nominal to arc, median  largest
+==============  ============  ======================  ==========
+under 100 Ohm   20            1.002                   1.003
+100 to 300      350           1.022                   1.058
+300 to 600      134           1.049                   1.161
+600 to 1000     16            1.118                   1.160
+over 1000       18            1.070                   1.147
+==============  ============  ======================  ==========
+
 Floorplan
 ---------
 
@@ -962,6 +1040,10 @@ if each check fails for that reason.
    * - static IR drop
      - the slice's drop and the top's drop under the slices, per rail
      - 3%
+   * - slice view clock spread
+     - early and late clock to output arrival of every slice output against
+       its view's arc, with the slice's OCV, SS, TT and FF
+     - the views' derates in the top's constraints
    * - shift-mode D inputs
      - every flop that the slice's shift-mode false paths name: its SE pin on
        ``scan_en`` through buffers alone, and its cell's next state (Liberty)

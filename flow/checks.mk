@@ -132,7 +132,7 @@ define judge
 endef
 
 CHECK_NAMES := flat-timing clock-insertion regional-gates gate-enables adc-skew slvt-share utilization ir-drop \
-  clock-slew boundary-timing shift-d-inputs fourstate handoff
+  clock-slew boundary-timing clock-spread shift-d-inputs fourstate handoff
 .PHONY: checks $(addprefix check-,$(CHECK_NAMES)) checks-selftest
 
 check-flat-timing: flat-sessions-tried
@@ -177,6 +177,38 @@ check-shift-d-inputs:
 check-boundary-timing: boundary-sessions-tried
 	$(call judge,boundary-timing,--tolerance $(BOUNDARY_TOLERANCE_PS) \
 	  --sessions $(addprefix $(BOUNDARY_DATA)/,$(FLAT_SESSIONS)))
+
+# The views stage's clock spread at each corner (flow/slice/clock_spread.tcl). A report fails the check when its
+# verdict does, when it is missing or has no verdict, and when it was measured against other derates than the
+# top's constraints now give.
+CLOCK_SPREAD_DATA ?= $(CHECK_SLICE_VIEWS)
+CLOCK_SPREAD_SDC ?= constraints/srx_top.common.sdc
+CLOCK_SPREAD_REPORT = $(REPORTS)/clock-spread.rpt
+check-clock-spread:
+	@mkdir -p $(REPORTS)
+	@rm -f $(CLOCK_SPREAD_REPORT)
+	@derates=$$(sed -n 's/^set slice_view_derates {\([0-9.]*\) \([0-9.]*\)}$$/early \1 late \2/p' $(CLOCK_SPREAD_SDC)); \
+	faults=""; \
+	[ -n "$$derates" ] || faults="; cannot run, $(CLOCK_SPREAD_SDC) sets no slice_view_derates"; \
+	for corner in ss tt ff; do \
+	  report=$(CLOCK_SPREAD_DATA)/clock_spread_$$corner.rpt; \
+	  if [ ! -r $$report ]; then faults="$$faults; cannot run, $$report is missing"; continue; fi; \
+	  { cat $$report; echo; } >> $(CLOCK_SPREAD_REPORT); \
+	  measured=$$(sed -n 's/^top derates *\(early [0-9.]* late [0-9.]*\) .*/\1/p' $$report); \
+	  if [ "$$measured" != "$$derates" ]; then \
+	    faults="$$faults; $$corner: measured against $$measured, but the constraints give $$derates"; \
+	  fi; \
+	  verdict=$$(tail -n 1 $$report); \
+	  case "$$verdict" in \
+	    PASS) ;; \
+	    FAIL:*) faults="$$faults; $$corner: $${verdict#FAIL: }" ;; \
+	    *) faults="$$faults; cannot run, $$report ends without a verdict" ;; \
+	  esac; \
+	done; \
+	if [ -z "$$faults" ]; then echo PASS >> $(CLOCK_SPREAD_REPORT); \
+	else echo "FAIL: $${faults#; }" >> $(CLOCK_SPREAD_REPORT); fi
+	@cat $(CLOCK_SPREAD_REPORT)
+	@test "$$(tail -n 1 $(CLOCK_SPREAD_REPORT))" = PASS
 
 FOURSTATE_REPORT = $(REPORTS)/fourstate.rpt
 FOURSTATE_BUILD ?= $(BUILD)
@@ -274,6 +306,12 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 	@sed '/"name": "drop\/VDD"/,/"text"/ s/"text": "[0-9.]*/"text": "unreadable/' $(CHECK_SLICE_SIGNOFF)/report.json \
 	  > $(SELFTEST)/ir_slice/report.json
 	@{ cat constraints/srx_top.func.sdc; echo 'set_max_transition -clock_path 60 [all_clocks]'; } > $(SELFTEST)/slew.sdc
+	@sed 's/^set slice_view_derates {.*}$$/set slice_view_derates {0.950 1.050}/' $(CLOCK_SPREAD_SDC) > $(SELFTEST)/spread.sdc
+	@mkdir -p $(SELFTEST)/clock_spread
+	@cp $(CLOCK_SPREAD_DATA)/clock_spread_tt.rpt $(CLOCK_SPREAD_DATA)/clock_spread_ff.rpt $(SELFTEST)/clock_spread/
+	@DESIGN=srx_slice OUT=$(SELFTEST)/clock_spread VIEWS=$(CLOCK_SPREAD_DATA) THREADS=$(CHECK_THREADS) TOP_LAYER=M6 \
+	  SDC=constraints/srx_slice.func.sdc IN=$(CHECK_SLICE_ODB) SPEF=$(CHECK_SLICE_SPEF) CORNER=SS \
+	  TOP_SDC=$(SELFTEST)/spread.sdc $(OPENROAD) flow/slice/clock_spread.tcl > $(SELFTEST)/clock_spread.log 2>&1 || true
 	@perl -0pe 's/(u_arm_sync\.stage\[0\]\[0\]\$$_DFF_P_ +\([^;]*?\.SE\()[^)]*\)/$${1}scan_tied_low)/' \
 	  $(CHECK_SLICE_NETLIST) > $(SELFTEST)/se_tied.v
 	@id=$$(sed -n 's/^\*\([0-9]*\) u_slice3$$/\1/p' $(CHECK_TOP_SPEF)); \
@@ -333,6 +371,10 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 	  BOUNDARY_DATA=$(SELFTEST)/boundary_session; \
 	expect boundary_optimistic boundary-timing 'to_spine_e6 hold at func SS: views [0-9.]* ps above flat' \
 	  BOUNDARY_DATA=$(SELFTEST)/boundary_optimistic BOUNDARY_TOLERANCE_PS=1000; \
+	expect spread_narrow clock-spread "ss: early [0-9.]* of the arc at .* is below the top's 0.950" \
+	  CLOCK_SPREAD_DATA=$(SELFTEST)/clock_spread CLOCK_SPREAD_SDC=$(SELFTEST)/spread.sdc; \
+	expect spread_stale clock-spread 'ss: measured against early [0-9.]* late [0-9.]*, but the constraints give early 0.950 late 1.050' \
+	  CLOCK_SPREAD_SDC=$(SELFTEST)/spread.sdc; \
 	unjoined=$(SELFTEST)/unjoined/flat/func_FF; \
 	if $(MAKE) --no-print-directory -f flow/checks.mk CHECKS=$(SELFTEST)/unjoined \
 	  CHECK_TOP_SPEF=$(SELFTEST)/unjoined.spef $$unjoined.txt > $(SELFTEST)/unjoined.out 2>&1; then \
