@@ -95,7 +95,10 @@ set_false_path -hold -from [get_clocks clk_dsp] -to [get_cells u_control.u_statu
 
 # SCAN PORTS
 # With scan_en low the chains hold functional data, so each scan port is timed on the clock of its chain. Chain 2s+1
-# is slice s's clk_adc chain and chain 17 the register port's.
+# is slice s's clk_adc chain and chain 17 the register port's. Every clk_adc flop lies inside a slice, so the mean
+# arrival of clk_adc depends on how a session reads the slices: the flow and the hand-off find no register and count
+# from the port, OpenSTA with the views takes the view's clock pin (60 to 68 ps at SS), and flat timing the slice's
+# flops (190 to 230 ps). The clk_adc chains' ports therefore count from their clock at the port, as the samples do.
 proc scan_port_delays {clock_words chain} {
   set_input_delay {*}$clock_words -max 100 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$clock_words -min 0 [get_ports "scan_in\[$chain\]"]
@@ -104,7 +107,7 @@ proc scan_port_delays {clock_words chain} {
 }
 for {set slice 0} {$slice < 8} {incr slice} {
   scan_port_delays $dsp [expr {2 * $slice}]
-  scan_port_delays [at_mean_arrival clk_adc$slice] [expr {2 * $slice + 1}]
+  scan_port_delays [list -clock clk_adc$slice] [expr {2 * $slice + 1}]
 }
 scan_port_delays $dsp 16
 scan_port_delays $fab 17
