@@ -733,6 +733,17 @@ the hold of a slice output about 1% of its arc (about 1.2 ps). The hold
 repair's own margin at slice outputs (Clock tree of the top) is applied on
 top of the constraints in its sessions only.
 
+A view's setup and hold values at its inputs are single numbers.
+``flow/slice/views.tcl`` takes setup at the kit's 320 ps input edge and hold
+at an ideal one, and moves each value by what the slice's OCV adds to the
+margin of the input's worst path, since the top derates no check. An ideal
+clock edge at the pin is the kind case for hold, because a slower edge makes
+the tree later. The hold margins are therefore also taken with the
+constraints' port driver on the clock pins, less the driver's delay, and each
+check keeps the larger of the two margins. On release 1.0's slice at SS this
+adds 8.2 ps to the ``clk_adc`` holds and 6.2 ps to the ``clk_dsp`` holds (means
+over 82 and 478 hold checks).
+
 The same session also compares the arrivals with the view's arc itself at
 the constraints' 4 fF, and its report fails if an early arrival is below
 0.890 of its arc or a late one above 1.100. ``make check-clock-spread``

@@ -44,13 +44,16 @@ set_input_transition -max 320 [all_inputs -no_clocks]
 # write_timing_model sets every derate aside while it runs, and the top derates the view's delay arcs but not its
 # checks. Each setup and hold value at an input is therefore moved by what the derates add to the margin of that
 # input's worst path, which is timed here with them and again without them.
-proc check_margin {port rf side endpoint} {
+proc check_margin {port rf side endpoint {clock_offsets {}}} {
   set path_end [lindex [find_timing_paths -${rf}_from $port -to $endpoint -path_delay $side] 0]
   set points [get_property $path_end points]
   set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
   set clock [expr {[$path_end target_clk_delay] * 1e12}]
   set check [expr {[$path_end margin] * 1e12}]
   set clock_port [get_name [lindex [get_property [$path_end target_clk] sources] 0]]
+  if {[dict exists $clock_offsets $clock_port,$side]} {
+    set clock [expr {$clock - [dict get $clock_offsets $clock_port,$side]}]
+  }
   return [list $clock_port [expr {$side eq "max" ? $data - $clock + $check : $clock - $data + $check}]]
 }
 
@@ -67,14 +70,80 @@ foreach port [get_ports [all_inputs -no_clocks]] {
 }
 
 unset_timing_derate
+set nominal_margins {}
+foreach path $paths {
+  lassign $path port rf side endpoint
+  lappend nominal_margins [check_margin $port $rf $side $endpoint]
+}
+
+# CLOCK EDGE AT THE PINS
+# The ideal clock edge at the pins is the kind case for hold, because a slower edge makes the tree later. The
+# derated margins are therefore taken again with the slice's own port driver on its clock pins, less the driver's
+# delay, and each check keeps the larger margin of the two edges.
+proc constraint_lines {pattern} {
+  set found {}
+  foreach name {srx_slice.func.sdc srx_slice.common.sdc} {
+    set handle [open constraints/$name]
+    foreach line [split [read $handle] \n] {
+      if {[regexp $pattern $line]} {
+        lappend found $line
+      }
+    }
+    close $handle
+  }
+  return $found
+}
+
+proc edge_at_loads {port side} {
+  set times {}
+  foreach load [get_pins -quiet -of_objects [get_nets [get_full_name $port]]] {
+    if {[string first / [get_full_name $load]] >= 0 && [get_property $load direction] eq "input"} {
+      lappend times [get_property $load arrival_${side}_rise]
+    }
+  }
+  return [tcl::mathfunc::$side {*}$times]
+}
+
+foreach line [constraint_lines {^\s*set_timing_derate}] {
+  eval $line
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[get_property $clock sources]
+}
+set ideal_edges [dict create]
+foreach clock_pin $clock_ports {
+  foreach side {min max} {
+    dict set ideal_edges [get_full_name $clock_pin],$side [edge_at_loads $clock_pin $side]
+  }
+}
+set drivers [constraint_lines {^\s*set_driving_cell}]
+if {[llength $drivers] != 1 || ![regexp {(-lib_cell \S+ -pin \S+)} [lindex $drivers 0] -> driver]} {
+  error "the slice's constraints do not set one port driver: $drivers"
+}
+foreach clock_pin $clock_ports {
+  set_driving_cell {*}$driver [get_ports [get_full_name $clock_pin]]
+}
+# A setup check's capture clock is the early one, and a hold check's the late one.
+set clock_offsets [dict create]
+foreach clock_pin $clock_ports {
+  set name [get_full_name $clock_pin]
+  foreach {side clock_side} {max min min max} {
+    dict set clock_offsets $name,$side \
+      [expr {[edge_at_loads $clock_pin $clock_side] - [dict get $ideal_edges $name,$clock_side]}]
+  }
+}
+
 set shifts [dict create]
 set report [open $out/views_${suffix}_derates.rpt w]
-foreach path $paths {
-  lassign $path port rf side endpoint derated
-  lassign [check_margin $port $rf $side $endpoint] clock_port nominal
+foreach path $paths nominal_margin $nominal_margins {
+  lassign $path port rf side endpoint ideal
+  lassign $nominal_margin clock_port nominal
+  set driven [lindex [check_margin $port $rf $side $endpoint $clock_offsets] 1]
+  set derated [tcl::mathfunc::max $ideal $driven]
   dict set shifts [get_full_name $port],$rf,$side,$clock_port [expr {$derated - $nominal}]
-  puts $report [format "%s %s %s %s %s %.2f" [get_full_name $port] $rf [dict get {max setup min hold} $side] \
-    $clock_port [get_full_name $endpoint] [expr {$derated - $nominal}]]
+  puts $report [format "%s %s %s %s %s %.2f %.2f" [get_full_name $port] $rf [dict get {max setup min hold} $side] \
+    $clock_port [get_full_name $endpoint] [expr {$ideal - $nominal}] [expr {$driven - $nominal}]]
 }
 close $report
 
