@@ -297,3 +297,12 @@ is the placed cell area with taps, without macros.
      - 0
      - 0 in sign-off's routing and deck checks at both levels
      - 3,962.1 (slice), 5,799.1 (top), sign-off
+   * - `boundary_views <boundary_views.rst>`_
+     - both, 2
+     - boundary check's sessions on release 1.0's databases with derated slice views, the clk_adc scan ports counted from the port and the views' holds at the driver's clock edge; 10 rows over 3 ps (44 before)
+     - +9.6 (views), +10.2 (flat), func SS
+     - not read
+     - +2.4 (views), +4.1 (flat), func FF
+     - not run
+     - not run
+     - not read
