@@ -371,7 +371,7 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 	  BOUNDARY_DATA=$(SELFTEST)/boundary_session; \
 	expect boundary_optimistic boundary-timing 'to_spine_e6 hold at func SS: views [0-9.]* ps above flat' \
 	  BOUNDARY_DATA=$(SELFTEST)/boundary_optimistic BOUNDARY_TOLERANCE_PS=1000; \
-	expect spread_narrow clock-spread "ss: early [0-9.]* of the arc at .* is below the top's 0.950" \
+	expect spread_narrow clock-spread "ss: spread early [0-9.]* at .* is below the top's 0.950" \
 	  CLOCK_SPREAD_DATA=$(SELFTEST)/clock_spread CLOCK_SPREAD_SDC=$(SELFTEST)/spread.sdc; \
 	expect spread_stale clock-spread 'ss: measured against early [0-9.]* late [0-9.]*, but the constraints give early 0.950 late 1.050' \
 	  CLOCK_SPREAD_SDC=$(SELFTEST)/spread.sdc; \

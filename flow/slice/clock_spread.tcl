@@ -217,6 +217,10 @@ close $rows
 if {[llength $missing] > 0} {
   error "no view arc for [llength $missing] output edges, first [lindex $missing 0]"
 }
+set unmeasured [lsearch -all -inline -not -exact [lmap key [dict keys $arcs] {dict exists $times $key}] 1]
+if {[llength $unmeasured] > 0} {
+  error "[llength $unmeasured] of the view's clock to output arcs have no path in the slice"
+}
 
 # DERATES FOR THE TOP
 # The spread gets a margin of 0.005 and is rounded outward to the next 0.005.
@@ -235,6 +239,12 @@ puts $report [format "early to arc     %.4f at %s" {*}$arc_early]
 puts $report [format "late to arc      %.4f at %s" {*}$arc_late]
 puts $report [format "top derates      early %.3f late %.3f (%s)" $top_early $top_late $top_sdc]
 set faults {}
+if {[lindex $spread_early 0] < $top_early} {
+  lappend faults [format "spread early %.4f at %s is below the top's %.3f" {*}$spread_early $top_early]
+}
+if {[lindex $spread_late 0] > $top_late} {
+  lappend faults [format "spread late %.4f at %s is above the top's %.3f" {*}$spread_late $top_late]
+}
 if {[lindex $arc_early 0] < $top_early} {
   lappend faults [format "early %.4f of the arc at %s is below the top's %.3f" {*}$arc_early $top_early]
 }
