@@ -150,13 +150,15 @@ Port budgets
 ------------
 
 The budgets below count from the mean arrival of the block's own registers on
-that clock, with the clock tree built, except the samples, which count from
-``clk_adc[g]`` at the pin. Every functional output is driven by a register,
+that clock, with the clock tree built, except the samples and the scan ports
+of the ``clk_adc`` chains, which count from ``clk_adc[g]`` at the pin. Every functional output is driven by a register,
 and the samples and ``fec_freeze`` are captured in a register close to their
 pins. The block assumes that a BUFx4_ASAP7_75t_R drives each input and that
 each port carries 4 fF. Every clock has 27 ps of setup and 10 ps of hold
-uncertainty, and cells and wires carry 5% early and late derates. Setup is
-timed at SS and hold at SS and FF.
+uncertainty, and cells and wires carry 5% early and late derates. The slice
+views' clock to output arcs carry 0.890 early and 1.100 late instead, the
+slices' own spread (specification, Slice views at the top). Setup is timed at
+SS and hold at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -192,9 +194,14 @@ timed at SS and hold at SS and FF.
      - ``clk_fab``
      -
      - 0 to 2000
-   * - ``scan_in[n]``, ``scan_out[n]``
+   * - ``scan_in[n]``, ``scan_out[n]``, n = 2s, 16, 17
      - func
      - the clock of chain n
+     - 0 to 100
+     - 0 to 100
+   * - ``scan_in[2s+1]``, ``scan_out[2s+1]``
+     - func
+     - ``clk_adc[s]`` at the pin
      - 0 to 100
      - 0 to 100
    * - every port but the clocks
