@@ -163,6 +163,14 @@ below the slice's nominal timing at 4 fF (1.260 of the arc late at
 port driver gives (44 ps at the ``clk_dsp`` pin), which the views' holds do
 not cover in full (1.6 ps left at ``adc_data[26]``).
 
-Not run: the top's flow and sign-off with the derates, ``check-handoff``,
-and ``make checks-selftest`` as a whole (its two clock-spread cases were run
-by hand with the target's commands, and both failed for their reason).
+We also ran ``make -f flow/checks.mk`` with ``check-flat-timing``,
+``check-boundary-timing``, ``check-clock-spread`` and ``checks-selftest`` on
+release 1.0's databases and the views of C, two threads a session. Flat
+timing passed with release 1.0's worst slacks, the boundary check gave the
+figures above again with every session run anew, the clock spread check
+failed as described, and the self-test passed: each of its 40 cases failed
+for its reason, the two clock spread cases included.
+
+Not run: the top's flow and sign-off with the derates, and
+``check-handoff``. The hand-off session of func SS was run once to see the
+derates in the resolved SDC.
