@@ -718,11 +718,13 @@ FF      0.9085 (``eb_depth[0]``)    1.0733 (``grad_out[58]``)       0.900, 1.080
 ======  ==========================  ==============================  =============
 
 The ideal edge sets the early factors and the driver's edge the late ones.
-The top's tree brings a sharper edge to the slice pins than the driver does
-(11.3 ps at ``u_slice1/clk_dsp``, func SS), so the late factor is an upper
-bound. Flat timing of release 1.0 gives 224.3 ps late from that pin to
-``u_slice1/grad_out[112]`` against an arc of 211.6 ps at its load (1.060), so
-the late derate is about 8 ps pessimistic there.
+The top's tree brings a sharper edge to the slices' ``clk_dsp`` pins than the
+driver does (11.3 ps at ``u_slice1/clk_dsp``, func SS), so there the late
+factor is an upper bound. Flat timing of release 1.0 gives 224.3 ps late from
+that pin to ``u_slice1/grad_out[112]`` against an arc of 211.6 ps at its load
+(1.060), so the late derate is about 8 ps pessimistic there. The ``clk_adc``
+pins get a slower edge from their test muxes (67.7 ps at ``u_slice7``), which
+of the outputs only ``scan_out[1]`` sees.
 
 A session that loads SS and FF together takes a cell's derate from the
 library that it linked, so derates for each corner's view would not reach
