@@ -746,12 +746,12 @@ check keeps the larger of the two margins. On release 1.0's slice at SS this
 adds 8.2 ps to the ``clk_adc`` holds and 6.2 ps to the ``clk_dsp`` holds (means
 over 82 and 478 hold checks).
 
-The same session also compares the arrivals with the view's arc itself at
-the constraints' 4 fF. Its report fails if the spread is wider than the
-constraints' pair, or if an early arrival is below 0.890 of its arc or a late
-one above 1.100. ``make check-clock-spread``
-judges the three reports, and it fails as well if a report was measured
-against other derates than the constraints give.
+The clock spread session also compares the arrivals with the view's arc
+itself at the constraints' 4 fF. Its report fails if the spread is wider than
+the constraints' pair, or if an early arrival is below 0.890 of its arc or a
+late one above 1.100. ``make check-clock-spread`` judges the three reports,
+and it fails as well if a report was measured against other derates than the
+constraints give.
 
 The check fails on release 1.0's slice (late arrival 1.260 of the arc at
 ``grad_out[43]`` at SS, 498 of 538 output edges above 1.100), because the
