@@ -612,9 +612,18 @@ slice's registers, as the top's do at its own. The top's flops are balanced
 to the slices' latency, and we hold 30 ps for the difference between the two
 means.
 
-Every slice output is driven by a register beside its pin, and every input
-is captured in a register beside its pin. The slice therefore needs little:
+Every slice output is driven by a register near its pin, and every input
+is captured in a register near its pin. The slice therefore needs little:
 clock to output and the wire to the pin, or the wire from the pin and setup.
+
+Every port but the two clocks meets exactly one buffer at its pin, and each
+clock its tree's root buffer. Placement keeps a soft band four rows deep
+behind each edge's pins free of logic, and the tree stage places the port
+buffers there and marks the nets between pin and buffer dont-touch, so that
+no later repair puts a cell between them. A view's output arc then ends at a
+driver beside its pin, and the top sees one known load on every input. The
+finish stage reports the resistance from each pin to the farthest cell on
+its net (``port_resistance.rpt``).
 We give it 200 ps for each, and the top gets 661 ps. The top's longest paths
 are these:
 
