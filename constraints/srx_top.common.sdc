@@ -23,7 +23,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # early and late edges part by more than 5%, because their loads and slews differ down the tree and the edge at the
 # pin is not ideal, so the views' arcs take the widest of the slice's own spreads at SS, TT and FF (specification,
 # Slice views at the top). The slice's views stage measures the spread and fails if it is wider than this pair.
-set slice_view_derates {0.890 1.100}
+set slice_view_derates {0.895 1.110}
 foreach cell [get_lib_cells -quiet */srx_slice] {
   set_timing_derate -early [lindex $slice_view_derates 0] -cell_delay $cell
   set_timing_derate -late [lindex $slice_view_derates 1] -cell_delay $cell

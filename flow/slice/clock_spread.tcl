@@ -223,10 +223,13 @@ if {[llength $unmeasured] > 0} {
 }
 
 # DERATES FOR THE TOP
-# The spread gets a margin of 0.005 and is rounded outward to the next 0.005.
+# The top derates the view's arc, which lies a little below the nominal timing, so each derate covers the wider of
+# the spread and the arrival against the arc. It gets a margin of 0.005 and is rounded outward to the next 0.005.
 set margin 0.005
-set early_derate [expr {floor(([lindex $spread_early 0] - $margin) * 200) / 200}]
-set late_derate [expr {ceil(([lindex $spread_late 0] + $margin) * 200) / 200}]
+set early_factor [tcl::mathfunc::min [lindex $spread_early 0] [lindex $arc_early 0]]
+set late_factor [tcl::mathfunc::max [lindex $spread_late 0] [lindex $arc_late 0]]
+set early_derate [expr {floor(($early_factor - $margin) * 200) / 200}]
+set late_derate [expr {ceil(($late_factor + $margin) * 200) / 200}]
 set arc_errors [lsort -real $arc_errors]
 set report [open $out/clock_spread_$suffix.rpt w]
 puts $report "Clock pin to output of srx_slice at $corner against the view's arc ($view_lib)"
