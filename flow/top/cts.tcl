@@ -296,6 +296,22 @@ proc nearest_tap {net at} {
   return $best
 }
 
+# The E6 pair registers of column c stand between slices c and 7-c, so each takes the column of the nearest
+# south slice in x.
+proc pair_column {x} {
+  set best 0
+  for {set index 1} {$index < 4} {incr index} {
+    if {abs([slice_x $index] - $x) < abs([slice_x $best] - $x)} {
+      set best $index
+    }
+  }
+  return $best
+}
+proc slice_x {index} {
+  set box [[[ord::get_db_block] findInst u_slice$index] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 set root_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set feeds {}
 set tree_nets {}
@@ -318,9 +334,12 @@ dict for {group nets} [clock_roots] {
   # and each region gets a feed at its centre.
   set gate_pins {}
   set flop_pins {}
+  set pair_pins [dict create]
   foreach iterm [input_loads $net] {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       lappend gate_pins $iterm
+    } elseif {$group eq "free" && [string match u_gradient_reduce.e6_pair* [[$iterm getInst] getName]]} {
+      dict lappend pair_pins [pair_column [lindex [location $iterm] 0]] $iterm
     } else {
       lappend flop_pins [list [lindex [location $iterm] 0] $iterm]
     }
@@ -337,6 +356,15 @@ dict for {group nets} [clock_roots] {
     set feed [feed $net $pins [centre_of $pins] ${group}_flops_$region]
     lappend feeds [list $group flops $feed]
     lappend tree_nets [[[$feed findITerm Y] getNet] getName]
+  }
+
+  # The E6 pair registers get one feed a column, so that their latency can be set apart from the group's.
+  foreach column [lsort -integer [dict keys $pair_pins]] {
+    set pins [dict get $pair_pins $column]
+    set feed [feed $net $pins [centre_of $pins] ${group}_pairs_$column]
+    lappend feeds [list $group pairs $feed]
+    lappend tree_nets [[[$feed findITerm Y] getNet] getName]
+    puts "$group: [llength $pins] E6 pair registers in column $column"
   }
 
   # The synthesized gates get a feed at their centre and a line each from there, and a tree below.
@@ -379,6 +407,44 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+report_top_tree $out/cts_tree_estimated.rpt
+
+# ELECTRICAL REPAIR
+# scan_en and test_mode are left free for the electrical repair, so that both get their buffers (the clock
+# muxes' select would otherwise stay one INVx1 across the die), and held low for timing repair, as in
+# functional mode. The repair comes before the global route, so that the router sees scan_en (5,509 pins)
+# buffered, as the route stage does. The tap broadcast nets, kept from repair since placement, are released
+# for the electrical repair alone, whose buffers and sizes for their far pins they then keep.
+set block [ord::get_db_block]
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend kept_nets [$net getName]
+  }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach name $kept_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
+puts "electrical repair: [llength $kept_nets] kept nets released and kept again"
+
+# GLOBAL ROUTE OF THE BUILT TREE
+# From here the tree is balanced and repaired on global routes of the whole design. The tree's buffers are
+# legalized first, because where they overlap the cells below them the router meets overflow that it cannot
+# clear and then drops the spine's wide rules net by net, for minutes each.
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+set congestion $out/cts_congestion.rpt
+global_route -allow_congestion -congestion_report_file $congestion
+estimate_parasitics -global_routing
+set ::tree_parasitics global_routing
+global_route -start_incremental
 report_top_tree $out/cts_tree_built.rpt
 write_checkpoint cts_built
 
@@ -395,11 +461,16 @@ foreach corner {SS FF} {
   dict set slice_tree $corner [expr {($early + $late) / 2.0}]
 }
 set units {}
+set pair_units {}
 foreach entry $feeds {
   lassign $entry group kind feed
   set net [[$feed findITerm Y] getNet]
   if {$kind eq "flops"} {
     lappend units [list $group [$feed getName] [flops_below $net] 0.0 [lmap iterm [input_loads $net] {pin_name $iterm}]]
+    continue
+  }
+  if {$kind eq "pairs"} {
+    lappend pair_units [list $group [$feed getName] [flops_below $net] 0.0 [lmap iterm [input_loads $net] {pin_name $iterm}]]
     continue
   }
   foreach gate_pin [gates_below $net] {
@@ -423,6 +494,31 @@ set delay_units [lmap unit $units {list {*}[lrange $unit 1 end] $goal}]
 puts [format "balance goal at SS: %.1f ps" $goal]
 balance $delay_units balance
 
+# E6 PAIR REGISTERS
+# The pair registers capture the slices' gradients over about 20 um of wire and one adder, so their clock
+# follows the slices' launch rather than the common goal. Each column is brought to the latest latency at FF
+# at which its earliest slice output still meets hold: the present latency plus the worst hold slack into
+# its D pins, taken with the slices' hold derate, less the repair's 5 ps hold margin and a guard for the
+# change from this stage's routes to the route stage's. The goal is kept in the database for the check
+# after global routing.
+set pair_guard 5.0
+hold_margin_at_slice_outputs $::env(SLICE_HOLD_DERATE)
+set ::balance_corners {FF}
+set pair_delay_units {}
+foreach unit $pair_units {
+  lassign $unit group name pins
+  set d_pins [lmap pin $pins {sta::find_pin [file dirname $pin]/D}]
+  set slack [expr {[[lindex [find_timing_paths -path_delay min -to $d_pins -scenes FF] 0] slack] * 1e12}]
+  set latency [unit_latency [lrange $unit 1 end]]
+  set pair_goal [expr {$latency + $slack - 5.0 - $pair_guard}]
+  lappend pair_delay_units [list {*}[lrange $unit 1 end] $pair_goal]
+  odb::dbDoubleProperty_create $block ${name}_goal_ff $pair_goal
+  puts [format "%s: %.1f ps at FF, worst hold slack from the slices %.1f ps, goal %.1f ps" $name $latency $slack $pair_goal]
+}
+balance $pair_delay_units pair_delay
+set ::balance_corners {SS}
+set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
+
 # SRAM CLOCK PINS BACK
 # Each SRAM clock pin hangs on the nearest node of its group's tree that is early enough, behind a line of
 # buffers that brings it to 50 ps before the goal. Its inputs need 60 ps of hold, and the early
@@ -441,6 +537,11 @@ proc tree_nodes {net} {
   }
   return $nodes
 }
+# The pins are hung on the tree with the placement estimate, because a pin connected while the routes are
+# kept for incremental updates stops the next buffer insertion (EST-0104, inconsistent parasitics state).
+# The design is legalized and routed again before the lines are balanced.
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+set ::tree_parasitics placement
 set sram_units {}
 foreach entry $sram_clock_pins {
   lassign $entry group iterm
@@ -482,7 +583,7 @@ foreach entry $sram_clock_pins {
     puts [format "%s: no node early enough, the earliest reaches it at about %.0f ps" [pin_name $iterm] $earliest_arrival]
   }
   $iterm connect $best
-  estimate_parasitics -placement
+  update_parasitics
   set name [pin_name $iterm]
   set from [location [$best getFirstOutput]]
   set repeaters [expr {max(1, int(ceil($best_distance / 40.0)))}]
@@ -491,47 +592,33 @@ foreach entry $sram_clock_pins {
   lappend sram_units [list $name [list $name] 0.0 [list $name] $pin_goal]
   puts [format "%s: %s, %.0f um away" $name [$best getName] $best_distance]
 }
-estimate_parasitics -placement
+detailed_placement
+global_route -allow_congestion -congestion_report_file $congestion
+estimate_parasitics -global_routing
+set ::tree_parasitics global_routing
+global_route -start_incremental
 balance $sram_units sram_delay
 
 report_top_tree $out/cts_tree_balanced.rpt
 
 # LEGALIZATION
-set_placement_padding -global -left 0 -right 0
 detailed_placement
-estimate_parasitics -placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+estimate_parasitics -global_routing
 report_top_tree $out/cts_tree.rpt
 report_timing_summary $out/cts_before_repair.rpt
 write_checkpoint cts_balanced
 
-# REPAIR
-# scan_en and test_mode are left free for the electrical repair, so that both get their buffers (the clock
-# muxes' select would otherwise stay one INVx1 across the die), and held low for timing repair, as in
-# functional mode. The tap broadcast nets, kept from repair since placement, are released for the electrical
-# repair alone, whose buffers and sizes for their far pins they then keep. The scan flop's hold check on SI
-# has an arc without a condition, so the paths from QN to SI are repaired here as well.
-set kept_nets {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    lappend kept_nets [$net getName]
-  }
-}
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-foreach name $kept_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    $net setDoNotTouch 1
-  }
-}
-puts "electrical repair: [llength $kept_nets] kept nets released and kept again"
+# TIMING REPAIR
+# The scan flop's hold check on SI has an arc without a condition, so the paths from QN to SI are repaired
+# here as well.
 repair_timing -setup -repair_tns 100 -setup_margin 5
 hold_margin_at_slice_outputs $::env(SLICE_HOLD_DERATE)
 repair_timing -hold -hold_margin 5
+global_route -start_incremental
 detailed_placement
-estimate_parasitics -placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+estimate_parasitics -global_routing
 check_placement -verbose
 
 report_top_tree $out/cts_tree_after_repair.rpt

@@ -20,6 +20,7 @@ global_route -congestion_report_file $congestion -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_timing_summary $out/global_route_before_repair.rpt
 report_top_tree $out/global_route_tree.rpt
+report_pair_clock $out/global_route_pairs.rpt 15.0 5.0
 
 # REPAIR ON GLOBAL ROUTES
 # As in the tree stage, scan_en is free only for the electrical repair.

@@ -65,6 +65,22 @@ proc unit_latency {unit} {
   return [expr {$total / [llength $::balance_corners] + $offset}]
 }
 
+# PARASITICS
+# The tree stage balances on global routes, because at the route stage the long clock nets along the spine
+# were detoured round the gradient buses on M4 and M6 and came out up to 11 ps a net later than their
+# placement estimate on M5. Between changes the routes are kept in incremental mode, so each update reroutes
+# only the nets that changed. The shift-mode stage stays on the placement estimate.
+set ::tree_parasitics placement
+proc update_parasitics {} {
+  if {$::tree_parasitics eq "global_routing"} {
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 # Each unit is {name pins offset loads goal}: the mean latency of its pins plus the offset is brought up to
 # the goal by lines of buffers in front of the loads. The buffers are SLVT like the trees, so that a unit
 # balanced at SS stays balanced at FF. The first pass counts 20 ps a buffer, more than one adds at SS, so
@@ -90,7 +106,7 @@ proc balance {units label} {
       incr added $count
       lappend padded [list $unit $latency]
     }
-    estimate_parasitics -placement
+    update_parasitics
     foreach entry $padded {
       lassign $entry unit latency
       set moved [expr {$moved + [unit_latency $unit] - $latency}]

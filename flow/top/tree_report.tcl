@@ -7,6 +7,7 @@ proc clock_roots {} {
   set block [ord::get_db_block]
   set roots [dict create]
   set free_feeds {}
+  set pair_feeds {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^u_clocks\.u_gate_(\w+)\.u_icg$} $name -> group]} {
@@ -15,9 +16,15 @@ proc clock_roots {} {
       set free_root [[$inst findITerm Y] getNet]
     } elseif {[regexp {^free_(flops_[0-9]+|gates)$} $name]} {
       lappend free_feeds [[$inst findITerm Y] getNet]
+    } elseif {[regexp {^free_pairs_[0-9]+$} $name]} {
+      lappend pair_feeds [[$inst findITerm Y] getNet]
     }
   }
   dict set roots free [expr {[llength $free_feeds] > 0 ? $free_feeds : [list $free_root]}]
+  # The E6 pair registers hang from the ungated root through feeds of their own.
+  if {[llength $pair_feeds] > 0} {
+    dict set roots pairs $pair_feeds
+  }
   set fab_mux [[lindex [[[$block findBTerm clk_fab] getNet] getITerms] 0] getInst]
   dict set roots fab [list [[$fab_mux findITerm Y] getNet]]
   return $roots
@@ -228,4 +235,49 @@ proc report_gate_enables {file} {
     puts $handle [format "worst %-11s %-3s %-5s %8.1f" {*}$key $slack]
   }
   close $handle
+}
+
+# E6 PAIR CLOCK
+# Each column's mean latency at FF against the goal that the tree stage set from the slices' launch, and the
+# worst hold slack into its D pins with the hold repair's derate on the slices. The report fails when a
+# column lies outside its band: later than the goal by more than late_ps leaves slice-to-E6 paths to hold
+# buffers, and earlier by more than early_ps adds skew against the slices' flops.
+proc report_pair_clock {file early_ps late_ps} {
+  set block [ord::get_db_block]
+  set feeds [lsort [lmap inst [$block getInsts] {
+    expr {[regexp {^free_pairs_[0-9]+$} [$inst getName]] ? [$inst getName] : [continue]}}]]
+  if {[llength $feeds] == 0} {
+    error "no E6 pair feeds (free_pairs_<column>) in the database"
+  }
+  hold_margin_at_slice_outputs $::env(SLICE_HOLD_DERATE)
+  set handle [open $file w]
+  puts $handle [format "%-14s %5s %10s %8s %10s %12s  %s" feed sinks latency_ff goal_ff difference hold_slack_ff band]
+  set outside {}
+  foreach name $feeds {
+    set property [odb::dbDoubleProperty_find $block ${name}_goal_ff]
+    if {$property eq "NULL"} {
+      close $handle
+      error "$name has no goal in the database"
+    }
+    set goal [$property getValue]
+    set pins [lmap sink [clock_sinks [[[$block findInst $name] findITerm Y] getNet]] {pin_name [lindex $sink 0]}]
+    set latency [mean_latency $pins FF]
+    set d_pins [lmap pin $pins {sta::find_pin [file dirname $pin]/D}]
+    set slack [expr {[[lindex [find_timing_paths -path_delay min -to $d_pins -scenes FF] 0] slack] * 1e12}]
+    set difference [expr {$latency - $goal}]
+    set inside [expr {$difference >= -$early_ps && $difference <= $late_ps}]
+    if {!$inside} {
+      lappend outside $name
+    }
+    puts $handle [format "%-14s %5d %10.1f %8.1f %10.1f %12.1f  %s" $name [llength $pins] $latency $goal $difference \
+      $slack [expr {$inside ? "inside" : "OUTSIDE"}]]
+  }
+  puts $handle [format "band: %.1f ps early to %.1f ps late of the goal; %d of %d columns outside" $early_ps $late_ps \
+    [llength $outside] [llength $feeds]]
+  close $handle
+  set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
+  puts [read [set handle [open $file]]][close $handle]
+  if {[llength $outside] > 0} {
+    error "E6 pair clock outside its band at [join $outside {, }]"
+  }
 }
