@@ -276,6 +276,8 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 	@{ cat constraints/srx_top.func.sdc; echo 'set_max_transition -clock_path 60 [all_clocks]'; } > $(SELFTEST)/slew.sdc
 	@perl -0pe 's/(u_arm_sync\.stage\[0\]\[0\]\$$_DFF_P_ +\([^;]*?\.SE\()[^)]*\)/$${1}scan_tied_low)/' \
 	  $(CHECK_SLICE_NETLIST) > $(SELFTEST)/se_tied.v
+	@perl -0pe 's/(u_control\.command_code\[0\]\$$_DFF_P_ +\([^;]*?\.SE\()[^)]*\)/$${1}scan_tied_low)/' \
+	  $(CHECK_TOP_NETLIST) > $(SELFTEST)/top_se_tied.v
 	@id=$$(sed -n 's/^\*\([0-9]*\) u_slice3$$/\1/p' $(CHECK_TOP_SPEF)); \
 	  awk -v RS= -v ORS='\n\n' -v pin="*I *$$id:dec_out[0] " 'index($$0, "\n" pin) == 0' $(CHECK_TOP_SPEF) \
 	  > $(SELFTEST)/unjoined.spef
@@ -326,6 +328,8 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 	expect slew_limit clock-slew 'cannot run, .*slew.sdc:[0-9]* sets a clock-path slew limit' \
 	  CLOCK_SLEW_SDC=$(SELFTEST)/slew.sdc; \
 	expect se_not_scan_en shift-d-inputs 'SE from net .scan_tied_low' CHECK_SLICE_NETLIST=$(SELFTEST)/se_tied.v; \
+	expect top_se_not_scan_en shift-d-inputs 'command_code.0.*SE from net .scan_tied_low' \
+	  CHECK_TOP_NETLIST=$(SELFTEST)/top_se_tied.v; \
 	expect slew_missing clock-slew 'cannot run, .*absent.sdc is missing' CLOCK_SLEW_SDC=$(SELFTEST)/absent.sdc; \
 	expect boundary_class boundary-timing 'cannot run, .*views_func_FF.txt has no pin of class to_gather' \
 	  BOUNDARY_DATA=$(SELFTEST)/boundary_class; \

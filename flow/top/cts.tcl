@@ -494,31 +494,6 @@ set delay_units [lmap unit $units {list {*}[lrange $unit 1 end] $goal}]
 puts [format "balance goal at SS: %.1f ps" $goal]
 balance $delay_units balance
 
-# E6 PAIR REGISTERS
-# The pair registers capture the slices' gradients over about 20 um of wire and one adder, so their clock
-# follows the slices' launch rather than the common goal. Each column is brought to the latest latency at FF
-# at which its earliest slice output still meets hold: the present latency plus the worst hold slack into
-# its D pins, taken with the slices' hold derate, less the repair's 5 ps hold margin and a guard for the
-# change from this stage's routes to the route stage's. The goal is kept in the database for the check
-# after global routing.
-set pair_guard 5.0
-hold_margin_at_slice_outputs $::env(SLICE_HOLD_DERATE)
-set ::balance_corners {FF}
-set pair_delay_units {}
-foreach unit $pair_units {
-  lassign $unit group name pins
-  set d_pins [lmap pin $pins {sta::find_pin [file dirname $pin]/D}]
-  set slack [expr {[[lindex [find_timing_paths -path_delay min -to $d_pins -scenes FF] 0] slack] * 1e12}]
-  set latency [unit_latency [lrange $unit 1 end]]
-  set pair_goal [expr {$latency + $slack - 5.0 - $pair_guard}]
-  lappend pair_delay_units [list {*}[lrange $unit 1 end] $pair_goal]
-  odb::dbDoubleProperty_create $block ${name}_goal_ff $pair_goal
-  puts [format "%s: %.1f ps at FF, worst hold slack from the slices %.1f ps, goal %.1f ps" $name $latency $slack $pair_goal]
-}
-balance $pair_delay_units pair_delay
-set ::balance_corners {SS}
-set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
-
 # SRAM CLOCK PINS BACK
 # Each SRAM clock pin hangs on the nearest node of its group's tree that is early enough, behind a line of
 # buffers that brings it to 50 ps before the goal. Its inputs need 60 ps of hold, and the early
@@ -597,6 +572,32 @@ global_route -allow_congestion -congestion_report_file $congestion
 estimate_parasitics -global_routing
 set ::tree_parasitics global_routing
 global_route -start_incremental
+
+# E6 PAIR REGISTERS
+# The pair registers capture the slices' gradients over about 20 um of wire and one adder, so their clock
+# follows the slices' launch rather than the common goal. Each column is brought to the latest latency at FF
+# at which its earliest slice output still meets hold: the present latency plus the worst hold slack into
+# its D pins, taken with the slices' hold derate, less the repair's 5 ps hold margin and a guard for the
+# change from this stage's routes to the route stage's. They are balanced on the last routes of this stage,
+# after the SRAM lines. The goal is kept in the database for the check after global routing.
+set pair_guard 10.0
+hold_margin_at_slice_outputs $::env(SLICE_HOLD_DERATE)
+set ::balance_corners {FF}
+set pair_delay_units {}
+foreach unit $pair_units {
+  lassign $unit group name pins
+  set d_pins [lmap pin $pins {sta::find_pin [file dirname $pin]/D}]
+  set slack [expr {[[lindex [find_timing_paths -path_delay min -to $d_pins -scenes FF] 0] slack] * 1e12}]
+  set latency [unit_latency [lrange $unit 1 end]]
+  set pair_goal [expr {$latency + $slack - 5.0 - $pair_guard}]
+  lappend pair_delay_units [list {*}[lrange $unit 1 end] $pair_goal]
+  odb::dbDoubleProperty_create $block ${name}_goal_ff $pair_goal
+  puts [format "%s: %.1f ps at FF, worst hold slack from the slices %.1f ps, goal %.1f ps" $name $latency $slack $pair_goal]
+}
+balance $pair_delay_units pair_delay
+set ::balance_corners {SS}
+set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
+
 balance $sram_units sram_delay
 
 report_top_tree $out/cts_tree_balanced.rpt

@@ -20,7 +20,8 @@ global_route -congestion_report_file $congestion -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_timing_summary $out/global_route_before_repair.rpt
 report_top_tree $out/global_route_tree.rpt
-report_pair_clock $out/global_route_pairs.rpt 15.0 5.0
+# The E6 columns against the goal that the tree stage set; the band's late side is the tree stage's guard.
+set pairs_outside [report_pair_clock $out/global_route_pairs.rpt 15.0 10.0]
 
 # REPAIR ON GLOBAL ROUTES
 # As in the tree stage, scan_en is free only for the electrical repair.
@@ -47,6 +48,7 @@ report_timing_summary $out/global_route_timing.rpt
 set handle [open $out/global_route_timing.rpt a]
 puts $handle "overflow_markers $overflow"
 puts $handle "antenna_violations $antenna_violations"
+puts $handle "pair_clock_outside $pairs_outside"
 close $handle
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 -scenes SS > $out/global_route_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 -scenes FF >> $out/global_route_paths.rpt

@@ -116,6 +116,23 @@ proc serpentine {insts port_x outbound} {
   return $ordered
 }
 
+# The tree stage gives the E6 pair registers of each column a tree of their own, so each column is a run.
+# Column c stands between slices c and 7-c, and a register takes the column of the nearest south slice in x.
+proc pair_column {x} {
+  set block [ord::get_db_block]
+  set best 0
+  set best_distance ""
+  for {set index 0} {$index < 4} {incr index} {
+    set box [[$block findInst u_slice$index] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # A synchronizer's first stage may be metastable, so it never drives a scan output.
 proc first_stage {inst} {
   return [regexp {sync\.stage\\?\[0\\?\]} [$inst getName]]
@@ -136,7 +153,11 @@ foreach chain {16 17} {
   set in_north [expr {[$in_box yMin] + [$in_box yMax] >= 2 * $cut}]
   set runs [dict create]
   foreach inst [dict get $members $chain] {
-    dict lappend runs [[[$inst findITerm CLK] getNet] getName] $inst
+    set run [[[$inst findITerm CLK] getNet] getName]
+    if {[string match u_gradient_reduce.e6_pair* [$inst getName]]} {
+      append run /pairs_[pair_column [lindex [centre $inst] 0]]
+    }
+    dict lappend runs $run $inst
   }
   set leaving {}
   set returning {}

@@ -239,9 +239,9 @@ proc report_gate_enables {file} {
 
 # E6 PAIR CLOCK
 # Each column's mean latency at FF against the goal that the tree stage set from the slices' launch, and the
-# worst hold slack into its D pins with the hold repair's derate on the slices. The report fails when a
-# column lies outside its band: later than the goal by more than late_ps leaves slice-to-E6 paths to hold
-# buffers, and earlier by more than early_ps adds skew against the slices' flops.
+# worst hold slack into its D pins with the hold repair's derate on the slices. A column fails when it lies
+# outside its band: later than the goal by more than late_ps leaves slice-to-E6 paths to hold buffers, and
+# earlier by more than early_ps adds skew against the slices' flops. Returns the number of failing columns.
 proc report_pair_clock {file early_ps late_ps} {
   set block [ord::get_db_block]
   set feeds [lsort [lmap inst [$block getInsts] {
@@ -274,10 +274,29 @@ proc report_pair_clock {file early_ps late_ps} {
   }
   puts $handle [format "band: %.1f ps early to %.1f ps late of the goal; %d of %d columns outside" $early_ps $late_ps \
     [llength $outside] [llength $feeds]]
+
+  # How early the columns may be clocked is bounded by the slices' outputs into E6 at SS, and how late by the
+  # E6 to E7 cycle at SS.
+  set pairs [get_cells u_gradient_reduce.e6_pair*]
+  set d_pins [get_pins -of_objects $pairs -filter "direction == input && name == D"]
+  set halves [get_pins -of_objects [get_cells e7_step*] -filter "direction == input && name == D"]
+  foreach {label side corner from to} [list "slice outputs to E6 setup" max SS {} $d_pins \
+    "E6 to E7 setup" max SS $pairs $halves "E6 to E7 hold" min FF $pairs $halves] {
+    set arguments [list -path_delay $side -scenes $corner]
+    if {$from ne ""} {
+      lappend arguments -from $from
+    }
+    set paths [find_timing_paths {*}$arguments -to $to]
+    if {[llength $paths] == 0} {
+      puts $handle [format "%-26s %s  no path" $label $corner]
+    } else {
+      puts $handle [format "%-26s %s %8.1f ps at %s" $label $corner [expr {[[lindex $paths 0] slack] * 1e12}] \
+        [get_full_name [[lindex $paths 0] pin]]]
+    }
+  }
+  puts $handle [expr {[llength $outside] > 0 ? "FAIL outside the band: [join $outside {, }]" : "PASS"}]
   close $handle
   set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
   puts [read [set handle [open $file]]][close $handle]
-  if {[llength $outside] > 0} {
-    error "E6 pair clock outside its band at [join $outside {, }]"
-  }
+  return [llength $outside]
 }
