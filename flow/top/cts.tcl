@@ -265,10 +265,14 @@ proc feed {net iterms at name} {
     $iterm connect $feed_net
   }
   place_inst -name $name -location $at -status PLACED
+  # No stretch of the line is longer than 50 um. The free root drives seven such lines along the spine, and
+  # with stretches of up to 84 um the E6 registers of column 2 came out 20 ps later at FF at the route stage
+  # than on this stage's last routes.
   set from [location [$net getFirstOutput]]
-  set repeaters [expr {int([distance $from $at] / 50.0)}]
-  if {$repeaters > 0} {
-    insert_chain [list [get_pins $name/A]] $repeaters BUFx12f_ASAP7_75t_SL $from $at ${name}_line
+  set length [distance $from $at]
+  if {$length > 50.0} {
+    insert_chain [list [get_pins $name/A]] [expr {int(ceil($length / 50.0))}] BUFx12f_ASAP7_75t_SL $from $at \
+      ${name}_line
   }
   return $feed
 }
@@ -580,7 +584,7 @@ global_route -start_incremental
 # its D pins, taken with the slices' hold derate, less the repair's 5 ps hold margin and a guard for the
 # change from this stage's routes to the route stage's. They are balanced on the last routes of this stage,
 # after the SRAM lines. The goal is kept in the database for the check after global routing.
-set pair_guard 10.0
+set pair_guard 15.0
 hold_margin_at_slice_outputs $::env(SLICE_HOLD_DERATE)
 set ::balance_corners {FF}
 set pair_delay_units {}

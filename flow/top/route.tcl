@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 report_timing_summary $out/global_route_before_repair.rpt
 report_top_tree $out/global_route_tree.rpt
 # The E6 columns against the goal that the tree stage set; the band's late side is the tree stage's guard.
-set pairs_outside [report_pair_clock $out/global_route_pairs.rpt 15.0 10.0]
+set pairs_outside [report_pair_clock $out/global_route_pairs.rpt 15.0 15.0]
 
 # REPAIR ON GLOBAL ROUTES
 # As in the tree stage, scan_en is free only for the electrical repair.
