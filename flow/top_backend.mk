@@ -21,9 +21,9 @@ TOP_SLICE_VIEW_FILES ?= $(or $(TOP_SLICE_VIEWS),$(wildcard $(TOP_SLICE_VIEW_DIR)
 TOP_SLICE_TT_VIEW ?= $(firstword $(wildcard $(TOP_SLICE_VIEW_DIR)/srx_slice_tt.lib) $(TOP_SLICE_VIEW_DIR)/srx_slice_TT.lib)
 TOP_SLICE_GDS ?= $(BUILD)/slice/final.gds
 
-# Early derate of the slices' delays in the hold repair, for the difference between the slice's view and
-# flat timing on the paths that slices launch
-TOP_SLICE_HOLD_DERATE ?= 0.78
+# Early derate of the slices' delays in the hold repair. Release 1.0 needed 0.78 for the views' optimism on the
+# paths that slices launch; the constraints' view derates now cover it, so the repair takes their early value.
+TOP_SLICE_HOLD_DERATE ?= 0.895
 
 TOP_BACKEND_ENV = DESIGN=srx_top OUT=$(T) THREADS=$(TOP_BACKEND_THREADS) TOP_LAYER=M7 SDC=$(TOP_SDC) \
   SLICE_VIEWS=$(TOP_SLICE_VIEW_DIR) SLICE_HOLD_DERATE=$(TOP_SLICE_HOLD_DERATE)

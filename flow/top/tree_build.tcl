@@ -135,9 +135,9 @@ proc hold_scan_enable_at_flops {} {
   puts "scan_en held high at [llength $pins] flops, free at the clock gates"
 }
 
-# The slice's timing view reads the hold of its outputs into top registers more kindly than flat timing, so
-# the hold repair derates the slices' early delays further than the constraints' 0.95. At FF a slice's clock
-# to output delays are about 116 ps, so 0.78 asks about 20 ps more of every path that a slice launches.
+# The hold repair sets the slices' early derate on the instances, which overrides the constraints' derate on the
+# views. Release 1.0 used 0.78 here, about 20 ps more of every path that a slice launches at FF, for the views'
+# optimism that the constraints' slice_view_derates now cover.
 proc hold_margin_at_slice_outputs {derate} {
   set slices [get_cells -quiet u_slice*]
   if {[llength $slices] != 8} {
