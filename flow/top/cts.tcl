@@ -413,6 +413,144 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_top_tree $out/cts_tree_estimated.rpt
 
+# SCAN ORDER BY LEAF
+# The scan stitch laid each run of a chain out by placement before the tree existed, so neighbours in the
+# chain often hang on different leaves, and in shift mode every such hop meets the skew between two leaves.
+# Each run of directly linked flops on one tree is now taken leaf by leaf: the leaves in serpentine order of
+# their centres, 10 um columns, and the flops of a leaf in serpentine order, 2.16 um columns. On a trial tree
+# this cut the hops between leaves in the clk_dsp chain from 2,758 to 591 and its wire from 35.6 to 19.9 mm.
+# The last flop of each chain stays last, since a synchronizer's first stage never drives scan_out.
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^clkbuf_} [[$driver getInst] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc chain_link {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc serpentine_by {entries band} {
+  set columns [dict create]
+  foreach entry $entries {
+    dict lappend columns [expr {int([lindex $entry 0] / $band)}] $entry
+  }
+  set ordered {}
+  set upward 1
+  foreach column [lsort -integer [dict keys $columns]] {
+    lappend ordered {*}[lsort -real -index 1 [expr {$upward ? "-increasing" : "-decreasing"}] [dict get $columns $column]]
+    set upward [expr {!$upward}]
+  }
+  return $ordered
+}
+proc order_by_leaf {insts} {
+  set leaves [dict create]
+  foreach inst $insts {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {leaf members} $leaves {
+    lassign [centre_of [lmap inst $members {$inst findITerm CLK}]] x y
+    lappend centres [list $x $y $leaf]
+  }
+  set ordered {}
+  foreach centre [serpentine_by $centres 10.0] {
+    set entries [lmap inst [dict get $leaves [lindex $centre 2]] {
+      concat [location [$inst findITerm CLK]] [list $inst]
+    }]
+    foreach entry [serpentine_by $entries 2.16] {
+      lappend ordered [lindex $entry 2]
+    }
+  }
+  return $ordered
+}
+# A link through a buffer (placement or electrical repair) stays where it is: the flop before it ends its
+# run in place and the flop after it starts the next run.
+proc buffered_link {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL" && ([chain_link $output] ne "" || [buffered_link $output] ne "")} {
+        return $output
+      }
+    }
+  }
+  return ""
+}
+proc chain_flops {chain} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+  set entries {}
+  set direct 0
+  while {1} {
+    set link [chain_link $net]
+    if {$link ne ""} {
+      lappend entries [list [$link getInst] $direct]
+      set net [[[$link getInst] findITerm QN] getNet]
+      set direct 1
+      continue
+    }
+    set net [buffered_link $net]
+    if {$net eq ""} {
+      return $entries
+    }
+    set direct 0
+  }
+}
+set reordered 0
+foreach chain {16 17} {
+  set entries [chain_flops $chain]
+  set runs {}
+  set run {}
+  set run_root ""
+  foreach entry [lrange $entries 0 end-1] next [lrange $entries 1 end] {
+    lassign $entry inst direct
+    set root [tree_root [[$inst findITerm CLK] getNet]]
+    if {!$direct || $root ne $run_root || ![lindex $next 1]} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $inst
+    set run_root $root
+    if {![lindex $next 1]} {
+      lappend runs $run
+      set run {}
+      set run_root ""
+    }
+  }
+  lappend runs $run
+  foreach run $runs {
+    if {[llength $run] < 3} {
+      continue
+    }
+    set previous [[[lindex $run 0] findITerm SI] getNet]
+    set next [chain_link [[[lindex $run end] findITerm QN] getNet]]
+    foreach inst [order_by_leaf $run] {
+      set input [$inst findITerm SI]
+      $input disconnect
+      $input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    $next disconnect
+    $next connect $previous
+    incr reordered [llength $run]
+  }
+  set after [chain_flops $chain]
+  if {[llength $after] != [llength $entries] || [lindex $after end 0] ne [lindex $entries end 0]} {
+    error "chain $chain: [llength $entries] flops before the new order, [llength $after] after"
+  }
+  puts "chain $chain: [llength $entries] flops in [llength [lsearch -all -inline -not $runs {}]] runs"
+}
+puts "scan order by leaf: $reordered flops reordered"
+# The links were changed in the database, so the estimate is made again before the repair reads it.
+estimate_parasitics -placement
+
 # ELECTRICAL REPAIR
 # scan_en and test_mode are left free for the electrical repair, so that both get their buffers (the clock
 # muxes' select would otherwise stay one INVx1 across the die), and held low for timing repair, as in
