@@ -297,3 +297,12 @@ is the placed cell area with taps, without macros.
      - 0
      - 0 in sign-off's routing and deck checks at both levels
      - 3,962.1 (slice), 5,799.1 (top), sign-off
+   * - `top_hold_tree <top_hold_tree.rst>`_
+     - top, 2
+     - trials from release 1.0's placement to the route stage's global route and hold repair (tree balanced on global routes, E6 goal, leaf order of the chains); hold buffers 946 against 3,604 at the same point
+     - +5.5 (func SS, global route)
+     - 0
+     - +14.7 (SS), +5.1 (FF), global route
+     - 0
+     - not run
+     - 5,835.5 (global route)
