@@ -94,5 +94,32 @@ arrival against the arc (commit efed640; pair 0.895 and 1.110):
 
 .. image:: slice_ports.png
 
-Not run on this build: the slice's sign-off, its scan shift bench and its
-hand-off. The boundary check with these views is in the top's records.
+Boundary check
+--------------
+
+The slice's pins did not move, so release 1.0's top can be timed with this
+slice. We ran the boundary check's eight sessions (``make -f flow/checks.mk
+check-boundary-timing`` with ``CHECK_TOP_*`` on release 1.0's final top and
+``CHECK_SLICE_*`` on this slice, constraints of commit d37740b). It passed:
+every row is within its 3 ps tolerance, and all but three are pessimistic.
+Largest difference, views minus flat, in ps:
+
+.. code-block:: text
+
+   class        check  mode   SS     FF       class        check  mode   SS     FF
+   to_spine_e6  setup  func   -10.4  -6.4     into_slice   setup  func   0.1    -1.1
+   to_spine_e6  hold   func   -3.0   -2.8     into_slice   hold   func   -1.6   -0.6
+   to_gather    setup  func   -10.1  -6.2     neighbour    setup  func   -5.6   -6.4
+   to_gather    hold   func   -3.0   -2.9     neighbour    hold   func   -4.1   -3.6
+   to_other     setup  func   -10.4  -6.4     scan         setup  shift  -12.1  -14.9
+   to_other     hold   func   -3.0   -2.9     scan         hold   shift  -1.7   1.6
+
+On release 1.0's own slice the same check failed at 44 rows, up to 20.4 ps
+on setup at slice outputs and 46.1 ps on the neighbour buses. This does not
+stand for the next build's top, which is placed and repaired on the new
+views. The top's hold repair no longer adds its own 0.78 early derate at the
+slices (commit d37740b), since with the view derates every hold row of
+func mode above is pessimistic, by 2.8 to 3.0 ps at the outputs into the
+top.
+
+Not run on this build: the slice's scan shift bench and its hand-off.
