@@ -232,3 +232,106 @@ worked through that change.
      - flat timing in func and shift at SS and FF, and the view-against-flat
        check of the boundary paths, on the final layout
 
+
+Clock plan of the top, third review
+-----------------------------------
+
+Release 1.0 signed off with 3,834 hold buffers in the top and its slice
+views optimistic against flat timing by up to 46 ps. The changes to the
+clock plan that followed were worked through as the first two reviews
+were, each against the case that showed the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - The free group's long feed nets along the spine may run horizontally
+       only on M4 and M6, which the gradient buses fill. At global route they
+       were detoured (``free_flops_2_line``: 67 um between pins, 100.9 um
+       routed, 9.8 ps estimated and 21.1 ps routed at SS), so the E6 pair
+       registers' clock came out 24 to 45 ps later at FF than the tree
+       stage's estimate, and the route stage put 1,010 hold buffers between
+       the slices' outputs and those registers.
+     - The tree stage routes the whole design globally after building the
+       tree and balances on those routes. Feed lines get a buffer at least
+       every 50 um.
+     - tree stage's report on global routes, hold buffers by class
+       (``flow/top/hold_classes.tcl``), ``top_hold_tree`` in the run
+       records
+   * - C2
+     - serious
+     - The E6 pair registers capture the slices' gradients over about 20 um
+       of wire and one adder, but were balanced to the common goal, so they
+       were the latest ``clk_dsp`` sinks (535.9 ps at SS) and set the skew
+       across both levels (92.5 ps).
+     - Each column's E6 registers hang from a feed of their own. Its latency
+       goal at FF is the latest at which the column's earliest slice output
+       still meets hold, less the repair's 5 ps margin and a 15 ps guard.
+       E6 to E7 setup at SS bounds how late they may be clocked. The route
+       stage reports each column against its goal after global route.
+     - ``report_pair_clock`` at the route stage, flat timing in func and
+       shift at SS and FF, clock insertion and skew check on the final
+       netlists
+   * - C3
+     - serious
+     - A slice view's clock to output arc is one table, which the top
+       derated by 5%. Flat timing parts early and late by more (193.0 and
+       225.5 ps against 199.5 and 220.5 ps at ``u_slice1/grad_out[112]``),
+       so every slice output was 4 to 8 ps optimistic on hold.
+     - The top's constraints derate the views' arcs by the widest spread
+       that the slice's own extracted tree gives at SS, TT and FF, and the
+       views stage fails if a later slice needs more. The hold repair's own
+       0.78 early derate at the slices goes.
+     - ``check-clock-spread`` with its self-test, ``check-boundary-timing``
+   * - C4
+     - serious
+     - A slice output whose driver sat far from its pin (up to 2.4 kOhm,
+       ``eb_depth[1]``) was modelled with a sharp edge at the top's first
+       buffer, 20.4 ps optimistic on setup and 46.1 ps on the neighbour
+       buses.
+     - One buffer at every slice port's pin, in a band that placement keeps
+       clear, with the pin's net dont-touch. Each clock's tree root stands at
+       its pin.
+     - ``port_resistance.rpt`` of the slice's finish stage,
+       ``check-boundary-timing``
+   * - C5
+     - moderate
+     - In shift mode the registers that capture from the other functional
+       clock take ``scan_clk`` through their own clock's tree, so their D
+       paths met the skew between the ``clk_dsp`` and ``clk_fab`` trees and
+       took 649 of the shift stage's 1,249 hold buffers, although no flop
+       captures D while SE is high.
+     - Their hold is false in shift mode, as the slice's crossing inputs
+       are. ``fec_freeze``'s register is left out, because its D path is the
+       port's only hold path.
+     - ``check-shift-d-inputs`` (every named flop takes SE from ``scan_en``
+       through buffers alone and ignores D while SE is high) with its
+       self-test on a top flop whose SE is tied low
+   * - C6
+     - moderate
+     - A chain that hops between the E6 registers' trees and the free
+       flops' tree, or between leaves in placement order, meets the skew of
+       two trees at every hop (293 buffers on hops within one tree and 7
+       between trees in release 1.0).
+     - Each E6 column is a run of its own in the chain, and each run is
+       reordered leaf by leaf once the tree is built. Lock-up latches were
+       not added: the hops between trees cost 12 buffers in the trial, and
+       the kit's latches are on the flow's don't-use list.
+     - the top's scan shift bench on the final netlists (18 chains), hold
+       buffers by class
+   * - C7
+     - moderate
+     - The ports of the ``clk_adc`` scan chains were timed in func mode from
+       the mean arrival at the ``clk_adc`` registers, which lie inside the
+       slices, so each session picked another reference (none in the flow,
+       the view's pin with views, the slice flops flat) and the boundary
+       check read 135.8 ps of difference.
+     - These ports count from ``clk_adc`` at the port in every session.
+     - ``check-boundary-timing`` (scan rows)
