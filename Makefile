@@ -212,6 +212,13 @@ handoff: slice-handoff top-handoff
 # The project's own sign-off checks
 include flow/checks.mk
 
+# MUTANT PROOFS
+# Equivalence of each surviving mutant that no bench can see, outside CI because the accumulator gate's
+# proof takes about two minutes. Use -j3 to run three at a time.
+.PHONY: mutant-proofs
+mutant-proofs:
+	@$(MAKE) --no-print-directory -f tests/mutants/mutants.mk BUILD=$(BUILD) mutant-proofs
+
 # SIGN-OFF
 # Both levels from synthesis to GDS and views, the sign-off command on each, the scan shift simulations and the
 # project's own checks, by flow/signoff.sh: steps that need nothing from each other run side by side (the slice's
