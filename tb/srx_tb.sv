@@ -228,6 +228,7 @@ module srx_tb;
 
   longint dsp_cycle = 0;
   longint release_cycle = 0;
+  longint release_ps = 0;
   longint fall_cycle = 0;
   int release_count = 0;
   int fall_count = 0;
@@ -245,6 +246,7 @@ module srx_tb;
     if (fec_valid === 1'b1 && !valid_seen) begin
       release_count++;
       release_cycle = dsp_cycle;
+      release_ps = now_ps() - longint'(DSP_SAMPLE * 1000.0);
     end
     if (fec_valid !== 1'b1 && valid_seen) begin
       fall_count++;
@@ -1784,8 +1786,10 @@ module srx_tb;
     end
   endtask
 
-  // Every slice latches at least the 4 words that made it ready, and with
-  // frequency-locked lanes the latched counts differ by at most one.
+  // The release comes 16 edges after eb_start rises at edge S, since every eb_ready is up by S+9. The
+  // write side sees eb_start through the slice's input register and its synchronizer and writes its first
+  // word at edge S+3, and the read side counts words written up to edge P-1. So every slice latches 13 when
+  // each synchronizer resolves at its first edge, as in simulation; in silicon one may differ by one.
   task automatic check_depths(int depth [8], string what);
     int low;
     int high;
@@ -1795,10 +1799,29 @@ module srx_tb;
       if (depth[s] < low) low = depth[s];
       if (depth[s] > high) high = depth[s];
     end
-    check(low >= 4 && high <= 15, $sformatf("%s: eb_depth outside 4 to 15 (%0d to %0d)", what, low, high));
-    check(high - low <= 1, $sformatf("%s: eb_depth spread %0d to %0d", what, low, high));
+    check(low == 13 && high == 13, $sformatf("%s: eb_depth %0d to %0d, expected 13", what, low, high));
     note($sformatf("%s: eb_depth %0d %0d %0d %0d %0d %0d %0d %0d", what, depth[0], depth[1], depth[2], depth[3],
                    depth[4], depth[5], depth[6], depth[7]));
+  endtask
+
+  // A word launched at converter edge n is written at edge n+2, and the read side counts it from clk_dsp
+  // edge n+4, through the two-flop synchronizer. So the write count that the read pointer is loaded from at
+  // P+2 ends with the word launched at edge P-3, and release word 0, 4 + eb_trim words earlier, was launched
+  // at edge P-6-eb_trim. It reaches fec_data at P+12, 18 + eb_trim periods later less the lane's phase.
+  // Simulation resolves every synchronizer at its first edge, so the count is exact here.
+  task automatic check_release_latency(int k, int trim, string what);
+    longint launch_ps;
+    longint n;
+    int periods;
+    /*verilator unroll_disable*/ for (int g = 0; g < 8; g++) begin
+      n = (release_ps - lane_phase_ps[g]) / period_ps;
+      while (8'(n + stream_shift - lane_delay[g]) != 8'(k)) n--;
+      launch_ps = n * period_ps + lane_phase_ps[g];
+      periods = int'((release_ps - launch_ps + period_ps - 1) / period_ps);
+      check(periods == 18 + trim,
+            $sformatf("%s: lane %0d launched release word 0 %0d ps before fec_valid rose, within period %0d, expected %0d (eb_trim %0d)",
+                      what, g, release_ps - launch_ps, periods, 18 + trim, trim));
+    end
   endtask
 
   task automatic check_running_status(int state, string what);
@@ -1848,6 +1871,7 @@ module srx_tb;
         lane_positions(11, 11);
       end
       check_identity_words(k, 0, 120, $sformatf("trial %0d", trial));
+      if (k >= 0) check_release_latency(k, trim, $sformatf("trial %0d", trial));
       if (trial == 1 || trial == 4) move_every_lane(k, trim, $sformatf("trial %0d", trial));
       check_no_refill(releases, $sformatf("trial %0d", trial));
       if (trial == 3) begin
@@ -2410,6 +2434,9 @@ module srx_tb;
     int word_before;
     int okay_count;
     int error_count;
+    int depth [8];
+    int address_to_valid;
+    longint issued;
     real delay;
 
     // both resets at their minimum length from the random power-up state
@@ -2444,10 +2471,11 @@ module srx_tb;
 
     // rst_n alone in mid-traffic, with an eb_error set beforehand
     write_kept_config();
+    // The write side has no clock, so the read side alone must flag the fill.
     lane_stop[5] = 1'b1;
     wait_dsp(40);
+    poll_reg(REG_STATUS, 32'h0020_0000, 32'h0020_0000, 2000.0, "eb_error of slice 5 while its clock is stopped", status);
     lane_stop[5] = 1'b0;
-    poll_reg(REG_STATUS, 32'h0020_0000, 32'h0020_0000, 2000.0, "eb_error of slice 5 after its clock stopped", status);
     #(rnd(4000) / 1000.0);
     pulse_rst_n(20.0);
     check(fec_valid === 1'b0, "fec_valid still high at the end of rst_n");
@@ -2461,6 +2489,8 @@ module srx_tb;
     wait_dsp_out_of_reset();
     wait_dsp(40);
     poll_reg(REG_STATUS, 32'h00FF_FF07, 32'h0, 2000.0, "IDLE with eb_ready and eb_error clear after rst_n", status);
+    read_depths(depth);
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) check(depth[s] == 0, $sformatf("eb_depth of slice %0d reads %0d after rst_n alone", s, depth[s]));
     expect_quiet(200, "rst_n alone");
     expect_kept_config("after rst_n");
 
@@ -2604,6 +2634,52 @@ module srx_tb;
       note($sformatf("STATUS[5] around 32 rst_n pulses: %0d reads before the reset could cross, %0d while it must show",
                      early_total, late_total));
     end
+
+    // rst_n at its minimum length in each clk_dsp cycle around a release: while the elastic buffers fill and
+    // their pointers cross between the clocks, at the release and in the first words, at a random clk_adc
+    // phase each time. Cycles count from the START's address phase.
+    load_preset(0);
+    releases = release_count;
+    fork
+      command(CMD_START, 0, error);
+      begin
+        wait (hsel === 1'b1 && htrans === 2'b10 && haddr == REG_CMD);
+        #(FAB_PERIOD - FAB_DRIVE);
+        issued = dsp_cycle;
+      end
+    join
+    wait_valid(releases, 400, "release timed from the START's address phase");
+    address_to_valid = int'(release_cycle - issued);
+    stop_sequencer();
+    /*verilator unroll_disable*/ for (int d = address_to_valid - 36; d <= address_to_valid + 2; d++) begin
+      load_preset(0);
+      fork
+        command(CMD_START, 0, error);
+        begin
+          wait (hsel === 1'b1 && htrans === 2'b10 && haddr == REG_CMD);
+          #(FAB_PERIOD - FAB_DRIVE + d * period_ps / 1000.0 + rnd(period_ps) / 1000.0);
+          pulse_rst_n(20.0);
+        end
+      join
+      wait (rst_n === 1'b1);
+      wait_dsp_out_of_reset();
+      poll_reg(REG_STATUS, 32'h00FF_FF07, 32'h0, 2000.0,
+               $sformatf("IDLE with eb_ready and eb_error clear after rst_n %0d cycles into START", d), status);
+      read_depths(depth);
+      /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) check(depth[s] == 0, $sformatf("eb_depth of slice %0d reads %0d after rst_n %0d cycles into START", s, depth[s], d));
+      load_preset(0);
+      restart_identity($sformatf("START after rst_n %0d cycles into the previous one", d), k);
+      wait_word(40);
+      check_identity_words(k, 0, 40, $sformatf("after rst_n %0d cycles into START", d));
+      if (k >= 0) check_release_latency(k, 0, $sformatf("after rst_n %0d cycles into START", d));
+      read_depths(depth);
+      check_depths(depth, $sformatf("after rst_n %0d cycles into START", d));
+      read_status(status);
+      check(status[23:16] == 8'h00, $sformatf("eb_error 0x%02h after rst_n %0d cycles into START", status[23:16], d));
+      stop_sequencer();
+    end
+    note($sformatf("rst_n swept over the 39 cycles ahead of fec_valid %0d cycles after a START's address phase",
+                   address_to_valid));
 
     // both resets together at their minimum length in mid-traffic
     load_preset(0);

@@ -22,6 +22,8 @@ $(MUTANT_PROOFS)/%.result: $(PROOF_SOURCES)
 # BENCH ON A MUTANT
 # Builds the top's bench with one mutant's file in place of the design's, or on the design alone with
 # MUTANT=design, for example: make -f tests/mutants/mutants.mk mutant-bench MUTANT=release_lead
+# The sign-off runs its mutants without the design's assertions, so their failures are counted apart from
+# the bench's verdict, and the run goes on past them.
 MUTANT ?= design
 BENCH_RUNS ?= $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('designs/srx_top.json'))['bench']['plusargs']))")
 BENCH_DESIGN := $(shell python3 -c "import json; d = json.load(open('designs/srx_top.json')); print(' '.join(d['files'] + d['bench']['files']))")
@@ -35,8 +37,12 @@ MUTANT_SOURCES = tb/models/fakeregfile_128x64.sv tests/fourstate/icg_models.v \
 mutant-bench: $(MUTANT_BENCH)/obj/bench
 	@for run in $(BENCH_RUNS); do \
 	  log=$(MUTANT_BENCH)/$$(echo $$run | tr -d +).log; \
-	  timeout 60 $(MUTANT_BENCH)/obj/bench +verilator+seed+1 $$(echo $$run | tr , ' ') +period_ns=0.888 > $$log 2>&1; \
-	  printf '%-60s %s\n' "$$run" "$$(grep -m1 -E '^BENCH (PASS|FAIL)' $$log || echo 'no verdict')"; \
+	  timeout 60 $(MUTANT_BENCH)/obj/bench +verilator+seed+1 +verilator+error+limit+100000 $$(echo $$run | tr , ' ') \
+	    +period_ns=0.888 > $$log 2>&1; \
+	  printf '%-62s %-28s design assertions %4d, bench assertions %4d\n' "$$run" \
+	    "$$(grep -m1 -o -E '^BENCH (PASS|FAIL)' $$log || echo 'no verdict')" \
+	    $$(grep -c 'Assertion failed in srx_tb\.dut\.' $$log) \
+	    $$(grep 'Assertion failed in' $$log | grep -vc 'srx_tb\.dut\.'); \
 	done
 
 $(MUTANT_BENCH)/obj/bench: $(BENCH_DESIGN) tests/mutants/mutants.toml tests/mutants/make_mutant.py
