@@ -257,6 +257,12 @@ synchronizers.
   more or fewer when a synchronizer resolves late, and each side's view
   stays inside 1 to 15. Over a sweep of the converter phase in simulation
   the read side saw 5 to 8 words and the write side 8 to 12.
+* Simulation resolves every synchronizer at its first edge. There a
+  release that nothing else holds comes 16 edges after ``eb_start`` rises,
+  every slice latches ``eb_depth`` 13, and release word 0 reaches
+  ``fec_data`` 18 + ``eb_trim`` periods after the converter edge that
+  launched it, less the lane's phase. The testbench checks both at every
+  release.
 * From the release on, the buffer reads one word every cycle.
 * A change of ``eb_trim`` while running moves the read pointer back by the
   difference (new less old, so a larger trim delays the lane) at the fourth

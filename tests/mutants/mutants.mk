@@ -25,6 +25,7 @@ $(MUTANT_PROOFS)/%.result: $(PROOF_SOURCES)
 # The sign-off runs its mutants without the design's assertions, so their failures are counted apart from
 # the bench's verdict, and the run goes on past them.
 MUTANT ?= design
+BENCH_JOBS ?= 3
 BENCH_RUNS ?= $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('designs/srx_top.json'))['bench']['plusargs']))")
 BENCH_DESIGN := $(shell python3 -c "import json; d = json.load(open('designs/srx_top.json')); print(' '.join(d['files'] + d['bench']['files']))")
 MUTANT_BENCH := $(BUILD)/mutant_bench/$(MUTANT)
@@ -49,5 +50,5 @@ $(MUTANT_BENCH)/obj/bench: $(BENCH_DESIGN) tests/mutants/mutants.toml tests/muta
 	@mkdir -p $(MUTANT_BENCH)
 	$(if $(MUTANT_FILE),python3 tests/mutants/make_mutant.py $(MUTANT) $(MUTANT_BENCH))
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -DFUNCTIONAL \
-	  --x-initial unique --x-assign unique --top-module srx_tb -Itb -Irtl -j 3 --Mdir $(MUTANT_BENCH)/obj -o bench \
+	  --x-initial unique --x-assign unique --top-module srx_tb -Itb -Irtl -j $(BENCH_JOBS) --Mdir $(MUTANT_BENCH)/obj -o bench \
 	  $(MUTANT_SOURCES) > $(MUTANT_BENCH)/build.log 2>&1 || { tail -20 $(MUTANT_BENCH)/build.log; exit 1; }

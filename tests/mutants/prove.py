@@ -23,7 +23,7 @@ def sby_text(mutant, miter, mutant_file):
     # The design's own assertions assume its surroundings, so only the miter's are proved. The reader
     # flattens the miter, which leaves the design's checks named after their instances.
     miter_file = make_mutant.HERE / f"{mutant['miter']}.sv"
-    checks = len(re.findall(r"\bassert \(", miter_file.read_text()))
+    checks = len(re.findall(r"\b(assert|assume) \(", miter_file.read_text()))
     lines += [f"read_slang --top {mutant['miter']} {read} mutant_{mutant_file.name} {miter_file.name}",
               f"prep -top {mutant['miter']}",
               "chformal -remove c:*.*",
