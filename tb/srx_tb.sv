@@ -1806,9 +1806,9 @@ module srx_tb;
 
   // A word launched at converter edge n is written at edge n+2, and the read side counts it from clk_dsp
   // edge n+4, through the two-flop synchronizer. So the write count that the read pointer is loaded from at
-  // P+2 ends with the word launched at edge P-3, and release word 0, 4 + eb_trim words earlier, was launched
-  // at edge P-6-eb_trim. It reaches fec_data at P+12, 18 + eb_trim periods later less the lane's phase.
-  // Simulation resolves every synchronizer at its first edge, so the count is exact here.
+  // P+2 ends with the word launched at edge P-3, and the pointer, 4 + eb_trim below that count, names the
+  // word launched at edge P-6-eb_trim. It reaches fec_data at P+12, 18 + eb_trim periods later less the
+  // lane's phase. Simulation resolves every synchronizer at its first edge, so the count is exact here.
   task automatic check_release_latency(int k, int trim, string what);
     longint launch_ps;
     longint n;
@@ -2680,6 +2680,40 @@ module srx_tb;
     end
     note($sformatf("rst_n swept over the 39 cycles ahead of fec_valid %0d cycles after a START's address phase",
                    address_to_valid));
+
+    // rst_n alone while every buffer writes its word 0. Falling between clk_dsp edges f-1 and f, rst_n reaches
+    // the slices' input registers at f+4, and their clk_adc synchronizers stop the write side after the
+    // converter edge f+5, which still writes the word launched at f+3. Release word 0 has write index 9 and
+    // was launched at P-6, so that word is buffer word 0 when f+3-(P-15) is a multiple of 16. The read
+    // register then shows it while idle, and a preset load passes it to fec_data with the identity taps.
+    /*verilator unroll_disable*/ for (int trial = 0; trial < 4; trial++) begin
+      longint written;
+      longint fall;
+      int hits;
+      int position;
+      load_preset(0);
+      restart_identity($sformatf("START ahead of rst_n at buffer word 0, trial %0d", trial), k);
+      wait_word(20 + rnd(16));
+      written = release_cycle - 12 - 15;
+      while (written < dsp_cycle + 8) written += 16;
+      fall = written - 3;
+      #(((fall - 1) * period_ps + rnd_range(50, period_ps - 50)) / 1000.0 - $realtime);
+      pulse_rst_n(20.0);
+      wait_dsp_out_of_reset();
+      load_preset(0);
+      wait_dsp(60);
+      hits = 0;
+      position = -1;
+      /*verilator unroll_disable*/ for (int c = 0; c < 256; c++) begin
+        if (fec_data == identity_word(c)) begin
+          hits++;
+          position = c;
+        end
+      end
+      check(hits == 1 && position == int'((written + stream_shift) & 255),
+            $sformatf("idle fec_data %016h after rst_n at buffer word 0 matches %0d stream words (last %0d), expected word %0d only",
+                      fec_data, hits, position, (written + stream_shift) & 255));
+    end
 
     // both resets together at their minimum length in mid-traffic
     load_preset(0);
