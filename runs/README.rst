@@ -297,3 +297,12 @@ is the placed cell area with taps, without macros.
      - 0
      - 0 in sign-off's routing and deck checks at both levels
      - 3,962.1 (slice), 5,799.1 (top), sign-off
+   * - `mutant_tests <mutant_tests.rst>`_
+     - both, 2
+     - mutants only (signoff --only mutants), and the mutant proofs; no layout
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read

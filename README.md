@@ -139,8 +139,11 @@ only).
   known. The same registers set the `clk_dsp` skew (92.5 ps of 100).
 - The ECO stage routes over the whole die in most sessions (451 and 81
   nets in release 1.0).
-- Mutants: the survivors change no output in any cycle (module-level proofs,
-  not kept in the project); the bench cannot catch them.
+- Mutants: the top's survivors and two of the slice's are proved to change
+  no output (`make mutant-proofs`), the slice's two under the sequencer's
+  and converter's rules. The slice's mutant that keeps the arm flag set
+  during a trim move (number 92) is neither caught nor proved
+  (`runs/mutant_tests.rst`).
 - The sign-off charges each SRAM its Liberty power plus the 3 mW of the
   locked limits (5.5 to 6.8 mW) rather than 3 mW; the grid passes with the
   larger figure.
@@ -181,6 +184,7 @@ make checks                 # own checks on the final databases (flat timing, cl
 make checks-selftest        # each own check on a bad input, where it must fail
 make reports-record         # copies the clock and gate-enable reports into runs/reports/
 make top-scan-sim           # shift through all 18 chains of both levels' final netlists
+make mutant-proofs -j3      # equivalence proofs of the surviving mutants (about 7 minutes)
 bash .ci/run                # the test command: model tests, bench and mutants, four-state run, slice
                             # flow through global placement, early sign-off, floorplan check
 ```
