@@ -162,7 +162,9 @@ search the stream position. We added absolute checks and reset cases.
 The ``resets`` run now takes 1.9 s for 44 us simulated, against 1.2 s for
 25 us before. The top's ``design``, ``bench`` and ``coverage`` checks pass
 with the new bench (``signoff run signoff/srx_top.toml --only
-design,bench,coverage``: lines 98.5%, branches 96.6%, as before).
+design,bench,coverage``: lines 98.5%, branches 96.6%, as before). So does
+``gatesim`` at both levels (24 of 24 runs each), on copies of release 1.0's
+synthesized and final netlists, since the RTL has not changed since.
 
 Mutant scores
 -------------
