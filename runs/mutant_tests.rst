@@ -36,8 +36,9 @@ each miter that changes an output and must fail.
   high and every other output always, and states that every other register
   agrees in both copies, each buffer entry apart. Without that,
   ``length_in_use`` took 304 s in one run and 1,598 s in another, and with
-  each whole buffer stated at once it took 33 s alone but gave no verdict in
-  1,800 s beside two other proofs on a loaded machine.
+  each whole buffer stated at once it took 33 s and 57 s in two runs but gave
+  no verdict in 1,800 s in a third, beside two other proofs on a loaded
+  machine.
 * The accumulator gate's miter holds ``srx_reset``, ``srx_clocks`` and
   ``srx_accumulators`` with free clocks (SBY's multiclock mode, the clock gate
   by its latch and AND model from ``tests/fourstate/icg_models.v``), and
