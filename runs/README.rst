@@ -315,3 +315,12 @@ is the placed cell area with taps, without macros.
      - 0
      - not run
      - 5,835.5 (global route)
+   * - `mutant_tests <mutant_tests.rst>`_
+     - both, 2
+     - mutants only (signoff --only mutants), and the mutant proofs; no layout
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
