@@ -324,3 +324,21 @@ is the placed cell area with taps, without macros.
      - not run
      - not run
      - not read
+   * - `slice_ports <slice_ports.rst>`_
+     - slice, 2
+     - GDS and views with a buffer at every port's pin; largest driver-to-pin resistance 293.7 Ohm (2,368.7 before); boundary check on release 1.0's top with these views: PASS
+     - +7.6 (flow, final)
+     - 0
+     - +13.8 (FF, flow, final)
+     - 0
+     - 0 (router)
+     - 7,014.7 (core)
+   * - `eco_route <eco_route.rst>`_
+     - top, 2
+     - ECO stage's route in windows on release 1.0's finished layout, func session (4 threads); not kept
+     - +10.4
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (router)
+     - not read
