@@ -467,6 +467,17 @@ drivers. A model writer with several corners loaded gives the fast view the
 slow clock-to-output, and one that sees a driver on a clock port counts it
 into every arc.
 
+The top's models are written from flat timing of both levels, as the flat
+timing check reads them: the top's final netlist and SPEF, the slice's in
+each of the eight copies, every net that crosses a slice edge joined from
+both halves, and the slice's own exceptions in each copy. A model written
+with the slices' views linked in would carry the views' optimism into the
+samples, which enter the slices directly, and into every path through a
+slice. The model writer sets the derates aside, and the chip's derate moves
+only the delay arcs, so each setup and hold value at an input is raised by
+what the derates add to the worst path from that input to the check's
+clock. The slice's models carry the same correction.
+
 Known limits
 ------------
 

@@ -237,9 +237,16 @@ reports-record:
 # for that reason. The four-state run is left out, because it belongs to the bench. One flat session is also run on
 # a copy of the top's SPEF that lacks the net of u_slice3/dec_out[0], and must stop on that pin.
 SELFTEST := $(CHECKS)/selftest
-checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-tried
+checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-tried handoff-port-sessions-tried
 	@rm -rf $(SELFTEST)
 	@mkdir -p $(SELFTEST)/ir_slice
+	@for case in handoff_ports_optimistic handoff_ports_session; do \
+	  mkdir -p $(SELFTEST)/$$case; \
+	  cp $(addprefix $(HANDOFF_PORTS)/,$(addsuffix .txt,$(HANDOFF_PORT_RUNS))) $(SELFTEST)/$$case/ 2>/dev/null; \
+	done; true
+	@awk '$$1 == "port" && $$3 == "samples" && $$6 != "INF" && !done {$$6 += 100000; done = 1} {print}' \
+	  $(HANDOFF_PORTS)/liberty_FF.txt > $(SELFTEST)/handoff_ports_optimistic/liberty_FF.txt
+	@rm -f $(SELFTEST)/handoff_ports_session/flat_SS.txt
 	@for case in boundary_class boundary_session boundary_optimistic; do \
 	  mkdir -p $(SELFTEST)/$$case; \
 	  cp $(addprefix $(BOUNDARY)/,$(addsuffix .txt,$(BOUNDARY_RUNS))) $(SELFTEST)/$$case/ 2>/dev/null; \
@@ -331,6 +338,10 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 	  BOUNDARY_DATA=$(SELFTEST)/boundary_class; \
 	expect boundary_session boundary-timing 'cannot run, .*flat_shift_SS.txt is missing' \
 	  BOUNDARY_DATA=$(SELFTEST)/boundary_session; \
+	expect handoff_ports_optimistic handoff-ports 'samples hold at FF: Liberty [0-9.]* ps above flat' \
+	  HANDOFF_PORTS_DATA=$(SELFTEST)/handoff_ports_optimistic HANDOFF_PORT_TOLERANCE_PS=1000; \
+	expect handoff_ports_session handoff-ports 'cannot run, .*flat_SS.txt is missing' \
+	  HANDOFF_PORTS_DATA=$(SELFTEST)/handoff_ports_session; \
 	expect boundary_optimistic boundary-timing 'to_spine_e6 hold at func SS: views [0-9.]* ps above flat' \
 	  BOUNDARY_DATA=$(SELFTEST)/boundary_optimistic BOUNDARY_TOLERANCE_PS=1000; \
 	unjoined=$(SELFTEST)/unjoined/flat/func_FF; \
@@ -362,10 +373,11 @@ define handoff_check_run
 	  OUT=$(basename $(2)) THREADS=$(CHECK_THREADS) sta -no_init -no_splash -exit flow/handoff/check.tcl > $(2) 2>&1
 endef
 
-.PHONY: check-handoff check-handoff-broken
+.PHONY: check-handoff check-handoff-broken check-handoff-ports handoff-port-sessions handoff-port-sessions-tried
 check-handoff:
 	@mkdir -p $(HANDOFF_CHECK) $(REPORTS)
 	@rm -f $(REPORTS)/handoff.rpt
+	@$(MAKE) --no-print-directory -f flow/checks.mk check-handoff-ports > $(REPORTS)/handoff-ports.out 2>&1; true
 	@failed=0; \
 	for run in $(HANDOFF_CHECK_RUNS); do \
 	  set -- $$(echo $$run | tr _ ' '); \
@@ -376,8 +388,12 @@ check-handoff:
 	  echo "$$run: $$verdict" >> $(REPORTS)/handoff.rpt; \
 	  [ "$$verdict" = PASS ] || failed=1; \
 	done; \
+	{ echo; sed '$$d' $(REPORTS)/handoff-ports.rpt 2>/dev/null; } >> $(REPORTS)/handoff.rpt; \
+	verdict=$$(tail -n 1 $(REPORTS)/handoff-ports.rpt 2>/dev/null || echo "FAIL: no report, see $(REPORTS)/handoff-ports.out"); \
+	echo "top ports: $$verdict" >> $(REPORTS)/handoff.rpt; \
+	[ "$$verdict" = PASS ] || failed=1; \
 	if [ $$failed = 0 ]; then echo PASS >> $(REPORTS)/handoff.rpt; \
-	else echo "FAIL: a hand-off session differs from its readme or did not finish" >> $(REPORTS)/handoff.rpt; fi
+	else echo "FAIL: a hand-off session differs from its readme or did not finish, or the top's Liberty is optimistic at its ports" >> $(REPORTS)/handoff.rpt; fi
 	@cat $(REPORTS)/handoff.rpt
 	@test "$$(tail -n 1 $(REPORTS)/handoff.rpt)" = PASS
 
@@ -395,5 +411,50 @@ check-handoff-broken:
 	@set -- slice func SS edited; $(call handoff_check_run,$(BROKEN_HANDOFF),$(BROKEN_HANDOFF).log) || true
 	@grep -E '^(srx_|readme:|FAIL|PASS)' $(BROKEN_HANDOFF).log
 	@tail -n 1 $(BROKEN_HANDOFF).log | grep -q '^FAIL: .*clocks differ from the readme'
+
+# TOP PORTS WITH THE HAND-OFF LIBERTY
+# The top's ports are timed with its hand-off Liberty in a cell of their own, and flat with both levels' netlists and
+# SPEF, under the hand-off's func constraints of the corner. A failed session leaves no data, so the check cannot
+# pass. The tolerance is the boundary check's.
+HANDOFF_PORTS := $(HANDOFF_CHECK)/ports
+HANDOFF_PORTS_DATA ?= $(HANDOFF_PORTS)
+HANDOFF_PORT_CORNERS := SS FF
+HANDOFF_PORT_TOLERANCE_PS := $(BOUNDARY_TOLERANCE_PS)
+HANDOFF_PORT_RUNS := $(foreach corner,$(HANDOFF_PORT_CORNERS),liberty_$(corner) flat_$(corner))
+port_corner = $(word 2,$(subst _, ,$(1)))
+port_suffix = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(call port_corner,$(1)))))
+port_sdc = $(TOP_HANDOFF_DIR)/srx_top.func.$(call port_suffix,$(1)).sdc
+port_liberty = $(TOP_HANDOFF_DIR)/srx_top_$(call port_suffix,$(1)).lib
+PORT_SLICE_SDC := constraints/srx_slice.func.sdc constraints/srx_slice.common.sdc
+
+$(HANDOFF_PORTS)/liberty_%.hash: FORCE
+	$(call input_hash,$(call port_liberty,liberty_$*) $(call port_sdc,liberty_$*) $(TOP_HANDOFF_DIR)/srx_top.v \
+	  flow/handoff/ports.tcl $(SESSION_SCRIPTS))
+$(HANDOFF_PORTS)/flat_%.hash: FORCE
+	$(call input_hash,$(FLAT_INPUTS) $(call port_sdc,flat_$*) flow/handoff/ports.tcl $(SESSION_SCRIPTS) $(PORT_SLICE_SDC))
+$(HANDOFF_PORTS)/%.txt: $(HANDOFF_PORTS)/%.hash
+	@rm -f $@
+	@echo "hand-off ports $* > $(HANDOFF_PORTS)/$*.log"
+	@KIND=$(word 1,$(subst _, ,$*)) CORNER=$(call port_corner,$*) OUT=$(HANDOFF_PORTS)/$* THREADS=$(CHECK_THREADS) \
+	  HANDOFF=$(TOP_HANDOFF_DIR) LIBERTY=$(call port_liberty,$*) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  TOP_SPEF=$(CHECK_TOP_SPEF) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) SLICE_SPEF=$(CHECK_SLICE_SPEF) \
+	  SLICE_SDC="$(PORT_SLICE_SDC)" \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit flow/handoff/ports.tcl > $(HANDOFF_PORTS)/$*.log 2>&1 \
+	  || { rm -f $@; grep -v '^Warning' $(HANDOFF_PORTS)/$*.log | tail -5; exit 1; }
+
+.SECONDARY: $(addprefix $(HANDOFF_PORTS)/,$(addsuffix .hash,$(HANDOFF_PORT_RUNS)))
+handoff-port-sessions: $(addprefix $(HANDOFF_PORTS)/,$(addsuffix .txt,$(HANDOFF_PORT_RUNS)))
+
+handoff-port-sessions-tried:
+	@$(MAKE) --no-print-directory -k -f flow/checks.mk handoff-port-sessions || echo "a hand-off port session failed"
+
+check-handoff-ports: handoff-port-sessions-tried
+	@mkdir -p $(REPORTS)
+	@rm -f $(REPORTS)/handoff-ports.rpt
+	@{ echo "Top ports timed with the hand-off Liberty against flat timing"; echo; \
+	  python3 flow/handoff/compare.py ports $(HANDOFF_PORT_TOLERANCE_PS) $(HANDOFF_PORTS_DATA) $(HANDOFF_PORT_CORNERS); } \
+	  > $(REPORTS)/handoff-ports.rpt; true
+	@cat $(REPORTS)/handoff-ports.rpt
+	@test "$$(tail -n 1 $(REPORTS)/handoff-ports.rpt)" = PASS
 
 endif

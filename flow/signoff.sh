@@ -44,7 +44,8 @@ wait
 step signoff-top signoff-top &
 step top-scan-sim top-scan-sim &
 step top-scan-sim-broken top-scan-sim-broken &
-step check-sessions -f flow/checks.mk flat-sessions-tried boundary-sessions-tried floorplan-logs-tried &
+step check-sessions -f flow/checks.mk flat-sessions-tried boundary-sessions-tried floorplan-logs-tried \
+  handoff-port-sessions-tried &
 wait
 
 step checks checks &

@@ -4,6 +4,7 @@
 # TOP_BACKEND_THREADS says otherwise.
 BUILD ?= build
 T ?= $(BUILD)/top
+S ?= $(BUILD)/slice
 OPENROAD ?= openroad -exit -no_init
 KLAYOUT ?= klayout -zz
 FLOW_COMMON ?= flow/platform.tcl flow/open.tcl
@@ -95,15 +96,35 @@ $(T)/final.gds: $(T)/final.def $(TOP_SLICE_GDS)
 	  -rd tech_file=$(T)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,$(T)/gds.log)
 
 # VIEWS FOR INTEGRATION
-# One corner a session, because with several loaded the fast view takes the slow clock-to-output.
-TV := $(T)/views
+# The abstract comes from the final database. Each corner's Liberty is written in an sta session of its own from
+# flat timing of both levels (the top's final netlist and SPEF, and the slice's in each copy), because a model
+# written with the slices' views carries their optimism into every arc that passes through a slice, and with
+# several corners loaded the fast model takes the slow clock-to-output. The inputs can be named apart from the
+# flow's, so that the views can be written from kept layouts.
+TV ?= $(T)/views
+TOP_VIEWS_FINAL ?= $(T)/final
+TOP_VIEWS_SLICE_FINAL ?= $(S)/final
+TOP_LIBERTY_THREADS ?= 4
+TOP_LIBERTY_SLICE_SDC := constraints/srx_slice.func.sdc constraints/srx_slice.common.sdc
+TOP_LIBERTY_SCRIPTS := flow/top/flat_liberty.tcl flow/checks/spef_join.tcl flow/checks/flat_setup.tcl \
+  flow/gated_liberty.tcl flow/platform.tcl
 TOP_VIEWS := $(TV)/srx_top.lef $(TV)/srx_top_ss.lib $(TV)/srx_top_tt.lib $(TV)/srx_top_ff.lib
-$(TV)/views.hash: $(T)/final.odb $(T)/final.spef $(TOP_SLICE_VIEW_FILES) $(TOP_SLICE_TT_VIEW) flow/top/views.tcl $(FLOW_COMMON) $(TOP_SDC_FILES) FORCE
+
+$(TV)/lef.hash: $(TOP_VIEWS_FINAL).odb flow/top/views.tcl $(FLOW_COMMON) FORCE
 	$(hash)
-$(TOP_VIEWS) &: $(TV)/views.hash
-	$(call run_log,$(TOP_BACKEND_ENV) OUT=$(TV) IN=$(T)/final.odb SPEF=$(T)/final.spef CORNER=SS $(OPENROAD) flow/top/views.tcl,$(TV)/views_ss.log)
-	$(call run_log,$(TOP_BACKEND_ENV) OUT=$(TV) IN=$(T)/final.odb SPEF=$(T)/final.spef CORNER=TT $(OPENROAD) flow/top/views.tcl,$(TV)/views_tt.log)
-	$(call run_log,$(TOP_BACKEND_ENV) OUT=$(TV) IN=$(T)/final.odb SPEF=$(T)/final.spef CORNER=FF $(OPENROAD) flow/top/views.tcl,$(TV)/views_ff.log)
+$(TV)/srx_top.lef: $(TV)/lef.hash
+	$(call run_log,$(TOP_BACKEND_ENV) OUT=$(TV) IN=$(TOP_VIEWS_FINAL).odb $(OPENROAD) flow/top/views.tcl,$(TV)/views.log)
+
+$(TV)/liberty_%.hash: $(TOP_VIEWS_FINAL).v $(TOP_VIEWS_FINAL).spef $(TOP_VIEWS_SLICE_FINAL).v $(TOP_VIEWS_SLICE_FINAL).spef \
+  $(TOP_LIBERTY_SCRIPTS) $(TOP_SDC_FILES) $(TOP_LIBERTY_SLICE_SDC) FORCE
+	$(hash)
+$(TV)/srx_top_%.lib: $(TV)/liberty_%.hash
+	$(call run_log,CORNER=$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$*))) OUT=$(TV) THREADS=$(TOP_LIBERTY_THREADS) \
+	  TOP_NETLIST=$(TOP_VIEWS_FINAL).v TOP_SPEF=$(TOP_VIEWS_FINAL).spef SLICE_NETLIST=$(TOP_VIEWS_SLICE_FINAL).v \
+	  SLICE_SPEF=$(TOP_VIEWS_SLICE_FINAL).spef SLICE_SDC="$(TOP_LIBERTY_SLICE_SDC)" \
+	  sta -no_init -no_splash -threads $(TOP_LIBERTY_THREADS) -exit flow/top/flat_liberty.tcl,$(TV)/liberty_$*.log)
+
+.SECONDARY: $(TV)/liberty_ss.hash $(TV)/liberty_tt.hash $(TV)/liberty_ff.hash
 
 # HAND-OFF
 # GDS, LEF, Liberty at three corners, netlist, parasitics, the constraints of both modes resolved at each corner,

@@ -13,6 +13,7 @@ LEVELS = {
         "opening": "srx_slice is the slice of Mansfield-SRX, placed eight times in srx_top "
                    "(u_slice0 to u_slice7).",
         "layout": "final.gds, the routed layout streamed by KLayout with the kit's cell layouts",
+        "liberty": "timing model of the final layout and its SPEF, write_timing_model in flow/slice/views.tcl",
         "notes": [],
     },
     "srx_top": {
@@ -21,6 +22,8 @@ LEVELS = {
                    "fakeregfile_128x64 SRAMs and the logic that they share.",
         "layout": "final.gds, the routed layout streamed by KLayout with the kit's cell layouts and the slice's "
                   "GDS. The SRAM cells are empty, because the kit has no layout for them",
+        "liberty": "timing model of both levels flat (the final netlists and SPEF of the top and of the slice in "
+                   "each copy), write_timing_model in flow/top/flat_liberty.tcl",
         "notes": [
             "The netlist and the SPEF stop at the slice instances, whose own netlist, SPEF and Liberty come with "
             "the slice's hand-off. The timing figures below read the slice through its Liberty view at each "
@@ -73,8 +76,7 @@ def main():
         (f"{design}.lef", "all", "both", f"abstract of the final layout, write_abstract_lef in {views}"),
     ]
     for corner, _ in CORNERS:
-        rows.append((f"{design}_{corner.lower()}.lib", corner, "func",
-                     f"timing model of the final layout and its SPEF, write_timing_model in {views}"))
+        rows.append((f"{design}_{corner.lower()}.lib", corner, "func", level["liberty"]))
     rows.append((f"{design}.v", "all", "both", "final.v, the netlist of the final layout"))
     rows.append((f"{design}.spef", "SS, TT, FF", "both", "final.spef, extracted by OpenROAD from the final layout"))
     for mode in MODES:
