@@ -515,6 +515,23 @@ Known limits
   the views should add those figures to its hold and setup margins at the
   block's outputs. Flat timing of both levels is the reference, and it is
   met in both modes at SS and FF.
+* The top's Liberty is optimistic at some of its ports against flat
+  timing of both levels (``make check-handoff``, written flat on release
+  1.0's databases). Each clock-to-output arc is the late one, so hold at
+  the outputs is up to 24.8 ps optimistic at SS and 14.0 ps at FF
+  (``scan_out``, and 23.5 ps at ``fec_data``). The model is written
+  without the port drivers, so the slower edge that the hand-off's
+  BUFx4 gives a long port net or a clock port is missing inside it, which
+  makes setup up to 15.1 ps optimistic at SS (``scan_out``, and 13.1 ps at
+  ``hwdata``). The samples and ``fec_freeze`` agree within 3 ps. A chip
+  that times the block with the Liberty should add those figures to its
+  margins at the block's ports.
+* The model turns the ports' maximum delays to their synchronizers
+  (``rst_n``, and ``hresetn`` to ``clk_dsp``) into setup arcs, and the
+  exceptions that bound them name cells inside the block, so a chip that
+  reads the Liberty sees ``hresetn`` fail by about 2.3 ns. Those paths
+  are bounded by the block's own constraints and must be waived at the
+  chip.
 * In shift mode the scan clock reaches each slice's two clock pins along
   separate paths, which part at the scan clock's port gate. The slice's
   shift constraints therefore leave out the hold of the D inputs of its

@@ -376,7 +376,7 @@ endef
 .PHONY: check-handoff check-handoff-broken check-handoff-ports handoff-port-sessions handoff-port-sessions-tried
 check-handoff:
 	@mkdir -p $(HANDOFF_CHECK) $(REPORTS)
-	@rm -f $(REPORTS)/handoff.rpt
+	@rm -f $(REPORTS)/handoff.rpt $(REPORTS)/handoff-ports.rpt
 	@$(MAKE) --no-print-directory -f flow/checks.mk check-handoff-ports > $(REPORTS)/handoff-ports.out 2>&1; true
 	@failed=0; \
 	for run in $(HANDOFF_CHECK_RUNS); do \

@@ -125,7 +125,10 @@ proc port_group {name} {
 }
 
 proc slack_text {value} {
-  expr {[string is double -strict $value] && abs($value) < 1e20 ? [format %.2f $value] : "INF"}
+  if {[string is double -strict $value] && abs($value) < 1e20} {
+    return [format %.2f $value]
+  }
+  return INF
 }
 
 # RESULTS
@@ -143,9 +146,14 @@ foreach port [get_ports *] {
   if {$group eq ""} {
     continue
   }
+  # An input that drives nothing (htrans[0]) is an endpoint of its own in the flat netlist, with a slack that
+  # belongs to no path, so it counts as untimed.
   set pin [sta::get_port_pin $port]
-  puts $data "port $name $group [get_property $port direction] [slack_text [get_property $pin slack_max]]\
-    [slack_text [get_property $pin slack_min]]"
+  set slacks [list [slack_text [get_property $pin slack_max]] [slack_text [get_property $pin slack_min]]]
+  if {[llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
+    set slacks {INF INF}
+  }
+  puts $data "port $name $group [get_property $port direction] [join $slacks]"
   incr count
 }
 puts $data "ports $count"
