@@ -108,7 +108,10 @@ TOP_LIBERTY_THREADS ?= 4
 TOP_LIBERTY_SLICE_SDC := constraints/srx_slice.func.sdc constraints/srx_slice.common.sdc
 TOP_LIBERTY_SCRIPTS := flow/top/flat_liberty.tcl flow/checks/spef_join.tcl flow/checks/flat_setup.tcl \
   flow/gated_liberty.tcl flow/platform.tcl
-TOP_VIEWS := $(TV)/srx_top.lef $(TV)/srx_top_ss.lib $(TV)/srx_top_tt.lib $(TV)/srx_top_ff.lib
+TOP_LIBERTY_CORNERS := ss tt ff
+TOP_LIBERTIES := $(foreach corner,$(TOP_LIBERTY_CORNERS),$(TV)/srx_top_$(corner).lib)
+TOP_LIBERTY_HASHES := $(foreach corner,$(TOP_LIBERTY_CORNERS),$(TV)/liberty_$(corner).hash)
+TOP_VIEWS := $(TV)/srx_top.lef $(TOP_LIBERTIES)
 
 $(TV)/lef.hash: $(TOP_VIEWS_FINAL).odb flow/top/views.tcl $(FLOW_COMMON) FORCE
 	$(hash)
@@ -118,13 +121,29 @@ $(TV)/srx_top.lef: $(TV)/lef.hash
 $(TV)/liberty_%.hash: $(TOP_VIEWS_FINAL).v $(TOP_VIEWS_FINAL).spef $(TOP_VIEWS_SLICE_FINAL).v $(TOP_VIEWS_SLICE_FINAL).spef \
   $(TOP_LIBERTY_SCRIPTS) $(TOP_SDC_FILES) $(TOP_LIBERTY_SLICE_SDC) FORCE
 	$(hash)
-$(TV)/srx_top_%.lib: $(TV)/liberty_%.hash
-	$(call run_log,CORNER=$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$*))) OUT=$(TV) THREADS=$(TOP_LIBERTY_THREADS) \
-	  TOP_NETLIST=$(TOP_VIEWS_FINAL).v TOP_SPEF=$(TOP_VIEWS_FINAL).spef SLICE_NETLIST=$(TOP_VIEWS_SLICE_FINAL).v \
-	  SLICE_SPEF=$(TOP_VIEWS_SLICE_FINAL).spef SLICE_SDC="$(TOP_LIBERTY_SLICE_SDC)" \
-	  sta -no_init -no_splash -threads $(TOP_LIBERTY_THREADS) -exit flow/top/flat_liberty.tcl,$(TV)/liberty_$*.log)
+# make signoff runs make without -j, so the three sessions are started side by side here, each with its own log. A
+# corner reruns only when its hash is newer than its Liberty, and the ones that did not rerun are touched
+# afterwards, so that the group is current for the next make.
+$(TOP_LIBERTIES) &: $(TOP_LIBERTY_HASHES)
+	@runs=; for corner in $(TOP_LIBERTY_CORNERS); do \
+	  lib=$(TV)/srx_top_$$corner.lib; \
+	  if [ -e $$lib ] && [ ! $(TV)/liberty_$$corner.hash -nt $$lib ]; then continue; fi; \
+	  echo "liberty_$$corner > $(TV)/liberty_$$corner.log"; \
+	  CORNER=$$(echo $$corner | tr a-z A-Z) OUT=$(TV) THREADS=$(TOP_LIBERTY_THREADS) \
+	    TOP_NETLIST=$(TOP_VIEWS_FINAL).v TOP_SPEF=$(TOP_VIEWS_FINAL).spef SLICE_NETLIST=$(TOP_VIEWS_SLICE_FINAL).v \
+	    SLICE_SPEF=$(TOP_VIEWS_SLICE_FINAL).spef SLICE_SDC="$(TOP_LIBERTY_SLICE_SDC)" \
+	    sta -no_init -no_splash -threads $(TOP_LIBERTY_THREADS) -exit flow/top/flat_liberty.tcl \
+	    > $(TV)/liberty_$$corner.log 2>&1 & \
+	  runs="$$runs $$corner:$$!"; \
+	done; \
+	failed=; for run in $$runs; do wait $${run#*:} || failed="$$failed $${run%:*}"; done; \
+	for corner in $$failed; do tail -20 $(TV)/liberty_$$corner.log; done; \
+	if [ -n "$$failed" ]; then echo "top Liberty failed at:$$failed"; exit 1; fi; \
+	for corner in $(TOP_LIBERTY_CORNERS); do \
+	  case "$$runs " in *" $$corner:"*) ;; *) touch $(TV)/srx_top_$$corner.lib ;; esac; \
+	done
 
-.SECONDARY: $(TV)/liberty_ss.hash $(TV)/liberty_tt.hash $(TV)/liberty_ff.hash
+.SECONDARY: $(TOP_LIBERTY_HASHES)
 
 # HAND-OFF
 # GDS, LEF, Liberty at three corners, netlist, parasitics, the constraints of both modes resolved at each corner,
