@@ -473,10 +473,22 @@ each of the eight copies, every net that crosses a slice edge joined from
 both halves, and the slice's own exceptions in each copy. A model written
 with the slices' views linked in would carry the views' optimism into the
 samples, which enter the slices directly, and into every path through a
-slice. The model writer sets the derates aside, and the chip's derate moves
-only the delay arcs, so each setup and hold value at an input is raised by
-what the derates add to the worst path from that input to the check's
-clock. The slice's models carry the same correction.
+slice. The model writer sets the derates aside and is run without the port
+drivers, because it would count a clock port's driver into every arc. The
+flat design is then timed three times: under the writer's settings, with
+the constraints' BUFx4 drivers, and with the drivers and the derates. The
+model itself is timed in a cell of its own with the same drivers and loads,
+as a chip's session times it. Each setup and hold value at an input moves
+by what the drivers and derates change in the flat required time at that
+input, less the driver delays that the chip's session adds at the model's
+data and clock pins. Each clock-to-output table moves so that the model
+gives the flat arrival with the drivers at the constraints' 4 fF load, and
+the chip's derates then move it as they move the flat path. A driver set
+after the SPEF has been read leaves its port's net without parasitics in
+OpenSTA, so the SPEF is read again after the drivers. Each setting is one
+full timing update, and a corner's session takes about 12 minutes at one
+thread. The slice's models still carry the derates alone, from a path
+search at each input.
 
 Known limits
 ------------
@@ -515,17 +527,14 @@ Known limits
   the views should add those figures to its hold and setup margins at the
   block's outputs. Flat timing of both levels is the reference, and it is
   met in both modes at SS and FF.
-* The top's Liberty is optimistic at some of its ports against flat
+* The top's Liberty is optimistic at its outputs in hold against flat
   timing of both levels (``make check-handoff``, written flat on release
   1.0's databases). Each clock-to-output arc is the late one, so hold at
-  the outputs is up to 24.8 ps optimistic at SS and 14.0 ps at FF
-  (``scan_out``, and 23.5 ps at ``fec_data``). The model is written
-  without the port drivers, so the slower edge that the hand-off's
-  BUFx4 gives a long port net or a clock port is missing inside it, which
-  makes setup up to 15.1 ps optimistic at SS (``scan_out``, and 13.1 ps at
-  ``hwdata``). The samples and ``fec_freeze`` agree within 3 ps. A chip
-  that times the block with the Liberty should add those figures to its
-  margins at the block's ports.
+  the outputs is up to 29.2 ps optimistic at SS and 16.2 ps at FF
+  (``scan_out``, and 28.5 ps at ``fec_data``). Setup at every port and
+  hold at the inputs agree with flat timing to 0.1 ps. A chip that times
+  the block with the Liberty should add those figures to its hold margins
+  at the block's outputs.
 * The model turns the ports' maximum delays to their synchronizers
   (``rst_n``, and ``hresetn`` to ``clk_dsp``) into setup arcs, and the
   exceptions that bound them name cells inside the block, so a chip that

@@ -29,8 +29,9 @@ LEVELS = {
             "the slice's hand-off. The timing figures below read the slice through its Liberty view at each "
             "corner and the SRAM through the kit's one typical view, which the constraints derate by 10%.",
             "The Liberty models of srx_top were written from flat timing of both levels, so they stand alone and "
-            "need no slice view. Their setup and hold values at the inputs include the constraints' 5% derates, "
-            "and their clock-to-output arcs are the late ones, which the chip's derates then move.",
+            "need no slice view. Their setup and hold values at the inputs include the constraints' 5% derates "
+            "and the BUFx4 drivers' edges, less the drivers' own delays, which the chip's session adds at the "
+            "model's pins. Their clock-to-output arcs are the late ones, which the chip's derates then move.",
         ],
     },
 }

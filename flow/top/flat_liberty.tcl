@@ -61,92 +61,226 @@ set lib $out/srx_top_$suffix.lib
 file delete $lib
 write_timing_model -library_name srx_top_$suffix -cell_name srx_top $out/srx_top_$suffix.model.lib
 
-# DERATES ON THE INPUT CHECKS
-# write_timing_model sets every derate aside while it runs, and a derate on the model's cell moves its delay arcs
-# but not its checks. Each setup and hold value at an input is therefore moved by what the derates add to the
-# margin of that input's worst path to the check's clock, timed here with them and again without them.
-proc check_margin {port rf side clock endpoint} {
-  set path_end [lindex [find_timing_paths -${rf}_from $port -to $endpoint -path_delay $side] 0]
-  if {$path_end eq "" || !([$path_end is_check] || [$path_end is_path_delay])} {
-    error "no $side path from [get_full_name $port] ($rf) to $endpoint"
+# FLAT PORT TIMES
+# write_timing_model sets the derates aside, and the model is written without the port drivers. The flat design is
+# timed under the model's settings, with the drivers, and with the drivers and derates: each setting needs one full
+# timing update, not a path search per input. Arrival and required times at a port are those before its driver.
+# A driver set after the SPEF leaves its port's net without parasitics, so both SPEF files are read again.
+proc worst_time {pin rf side kind} {
+  set smallest [expr {($kind eq "required") == ($side eq "max")}]
+  set worst ""
+  set iterator [[lindex [$pin vertices] 0] path_iterator $rf $side]
+  while {[$iterator has_next]} {
+    set value [expr {[[$iterator next] $kind] * 1e12}]
+    if {abs($value) < 1e20 && ($worst eq "" || ($smallest ? $value < $worst : $value > $worst))} {
+      set worst $value
+    }
   }
-  set points [get_property $path_end points]
-  set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-  set latency [expr {[$path_end target_clk_delay] * 1e12}]
-  set check [expr {[$path_end margin] * 1e12}]
-  return [expr {$side eq "max" ? $data - $latency + $check : $latency - $data + $check}]
+  $iterator finish
+  return $worst
 }
 
-# Every clock port reaches its registers through the top alone, so a check's clock names its port.
-set clock_ports [dict create]
-foreach clock [all_clocks] {
-  dict set clock_ports [get_name $clock] [get_name [lindex [get_property $clock sources] 0]]
-}
-
-# One search from each input edge gives the worst setup and hold path to every clock, which are the path groups.
-# The ports' maximum delays to their synchronizers are moved like the checks. A search frees the path ends of the
-# one before it, so each search's ends are read out before their margins are timed.
-set paths {}
-foreach port [all_inputs -no_clocks] {
-  foreach rf {rise fall} {
-    set ends {}
-    foreach path_end [find_timing_paths -${rf}_from $port -path_delay min_max -group_path_count 1 \
-        -endpoint_path_count 1] {
-      if {([$path_end is_check] || [$path_end is_path_delay]) && [$path_end target_clk] ne "NULL"} {
-        lappend ends [list [$path_end min_max] [get_name [$path_end target_clk]] [get_full_name [$path_end pin]]]
+proc flat_times {} {
+  sta::find_requireds
+  set times [dict create]
+  foreach port [all_inputs -no_clocks] {
+    foreach rf {rise fall} {
+      foreach side {min max} {
+        dict set times [get_full_name $port],$rf,$side [worst_time [sta::get_port_pin $port] $rf $side required]
       }
     }
-    foreach end $ends {
-      lassign $end side clock endpoint
-      lappend paths [list $port $rf $side $clock $endpoint [check_margin $port $rf $side $clock $endpoint]]
+  }
+  foreach port [all_outputs] {
+    foreach rf {rise fall} {
+      foreach side {min max} {
+        dict set times [get_full_name $port],$rf,$side [worst_time [sta::get_port_pin $port] $rf $side arrival]
+      }
     }
   }
+  return $times
 }
 
-unset_timing_derate
-set shifts [dict create]
-set report [open $out/flat_${suffix}_derates.rpt w]
-foreach path $paths {
-  lassign $path port rf side clock endpoint derated
-  set shift [expr {$derated - [check_margin $port $rf $side $clock $endpoint]}]
-  set key [get_full_name $port],$rf,$side,[dict get $clock_ports $clock]
-  if {![dict exists $shifts $key] || $shift > [dict get $shifts $key]} {
-    dict set shifts $key $shift
+proc constraint_lines {pattern} {
+  set lines {}
+  foreach name {srx_top.func.sdc srx_top.common.sdc} {
+    set handle [open constraints/$name]
+    set lines [concat $lines [lsearch -all -inline -regexp [split [read $handle] \n] $pattern]]
+    close $handle
   }
-  puts $report [format "%s %s %s %s %s %.2f" [get_full_name $port] $rf [dict get {max setup min hold} $side] \
-    $clock $endpoint $shift]
+  return $lines
 }
-close $report
 
-# SHIFTED CHECK VALUES
+proc read_lines {lines file} {
+  set handle [open $file w]
+  puts $handle [join $lines \n]
+  close $handle
+  read_sdc $file
+}
+
+set start [clock seconds]
+unset_timing_derate
+set model_times [flat_times]
+read_lines [constraint_lines {^\s*set_driving_cell}] $sdc_folder/drivers.sdc
+read_spef $::env(TOP_SPEF)
+read_spef $out/flat_$suffix.boundary.spef
+set driven_times [flat_times]
+read_lines [constraint_lines {^\s*set_timing_derate}] $sdc_folder/derates.sdc
+set derated_times [flat_times]
+puts "flat port times: three settings in [expr {[clock seconds] - $start}] s"
+
+# THE MODEL AS A CHIP READS IT
+# A chip's session adds a BUFx4 delay at every pin of the model, into the pin's capacitance and the port's load,
+# and derates the model's delay arcs but not its checks. The model is therefore placed in a cell of its own with
+# the constraints' drivers and loads, to read the drivers' delays with the derates and each output's arrival
+# without them.
+set clocks [lmap clock [all_clocks] {
+  list [get_name $clock] [get_property $clock period] [get_name [lindex [get_property $clock sources] 0]]
+}]
+set ranges [dict create]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  if {[regexp {^(.+)\[(\d+)\]$} $name -> name bit]} {
+    set high $bit
+    set low $bit
+    if {[dict exists $ranges $name]} {
+      lassign [dict get $ranges $name] direction high low
+    }
+    dict set ranges $name [list $direction [expr {max($high, $bit)}] [expr {min($low, $bit)}]]
+  } else {
+    dict set ranges $name [list $direction "" ""]
+  }
+}
+set declarations {}
+foreach {name range} $ranges {
+  lassign $range direction high low
+  lappend declarations [expr {$high eq "" ? "  $direction $name;" : "  $direction \[$high:$low\] $name;"}]
+}
+set wrapper $out/srx_top_$suffix.ports.v
+set handle [open $wrapper w]
+puts $handle "module srx_top_ports ([join [dict keys $ranges] {, }]);"
+puts $handle [join $declarations \n]
+puts $handle "  srx_top_chip u_top ([join [lmap name [dict keys $ranges] {string cat . $name ( $name )}] {, }]);"
+puts $handle endmodule
+close $handle
+
+# The model's cell is read under a name of its own, because the flat netlist's module srx_top is still loaded.
+set handle [open $out/srx_top_$suffix.model.lib]
+set model [read $handle]
+close $handle
+set handle [open $out/srx_top_$suffix.chip.lib w]
+puts -nonewline $handle [regsub {cell \("srx_top"\)} [regsub {^library \((\w+)\)} $model {library (\1_chip)}] {cell ("srx_top_chip")}]
+close $handle
+read_liberty $out/srx_top_$suffix.chip.lib
+file delete $out/srx_top_$suffix.chip.lib
+read_verilog $wrapper
+link_design srx_top_ports
+foreach clock $clocks {
+  lassign $clock name period source
+  create_clock -name $name -period $period [get_ports $source]
+}
+set_propagated_clock [all_clocks]
+set_input_delay 0 -clock [lindex $clocks 0 0] [all_inputs -no_clocks]
+read_lines [constraint_lines {^\s*set_(driving_cell|load)}] $sdc_folder/chip_ports.sdc
+
+proc chip_times {} {
+  sta::find_requireds
+  set times [dict create]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set pin [get_pins u_top/$name]
+    foreach rf {rise fall} {
+      foreach side {min max} {
+        set driven [worst_time $pin $rf $side arrival]
+        set undriven [worst_time [sta::get_port_pin $port] $rf $side arrival]
+        dict set times $name,$rf,$side [expr {$driven eq "" ? "" : $driven - $undriven}]
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach rf {rise fall} {
+      foreach side {min max} {
+        dict set times [get_full_name $port],$rf,$side [worst_time [sta::get_port_pin $port] $rf $side arrival]
+      }
+    }
+  }
+  return $times
+}
+set chip_times [chip_times]
+read_sdc $sdc_folder/derates.sdc
+set chip_derated_times [chip_times]
+
+# MOVED CHECKS AND ARCS
+# A check value moves by what the drivers and derates change in the flat required time at its input, less the
+# chip's driver delays at the input and at the clock pin, late data and early clock for setup, early data and late
+# clock for hold. A clock-to-output table moves by the difference between the flat arrival with the drivers and
+# the chip's. A port that the model times and that no setting constrains keeps its value and is listed.
+proc time_of {times key} {
+  set value [dict get $times $key]
+  if {$value eq ""} {
+    error "no time for $key"
+  }
+  return $value
+}
+
+proc shift {pin rf side clock type} {
+  upvar #0 model_times model driven_times driven derated_times derated chip_times chip \
+    chip_derated_times chip_derated
+  if {$type eq "arc"} {
+    return [expr {[time_of $driven $pin,$rf,$side] - [time_of $chip $pin,$rf,$side]}]
+  }
+  set other [dict get {max min min max} $side]
+  set required_shift [expr {[time_of $derated $pin,$rf,$side] - [time_of $model $pin,$rf,$side]}]
+  set driver_shift [expr {[time_of $chip_derated $pin,$rf,$side] - [time_of $chip_derated $clock,rise,$other]}]
+  return [expr {$side eq "max" ? -$required_shift - $driver_shift : $required_shift + $driver_shift}]
+}
+
 set handle [open $out/srx_top_$suffix.model.lib]
 set lines [split [read $handle] \n]
 close $handle
+set report [open $out/flat_${suffix}_shifts.rpt w]
+set arc_kinds {setup_rising {check max} hold_rising {check min} rising_edge {arc max}}
 set pin ""
 set related ""
-set side ""
+set type ""
 set rf ""
 set edited {}
 set moved 0
+set kept {}
 foreach line $lines {
   regexp {^\s*pin\("([^"]+)"\)} $line -> pin
   regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
-  if {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
-    set side [expr {[string match setup_* $type] ? "max" : [string match hold_* $type] ? "min" : ""}]
+  if {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> timing_type]} {
+    set type ""
+    set side ""
+    if {[dict exists $arc_kinds $timing_type]} {
+      lassign [dict get $arc_kinds $timing_type] type side
+    }
   }
   regexp {^\s*(rise|fall)_constraint} $line -> rf
-  if {$side ne "" && [regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail]} {
-    set key $pin,$rf,$side,$related
-    if {![dict exists $shifts $key]} {
-      error "$lib: no derated margin for $key"
+  regexp {^\s*cell_(rise|fall)} $line -> rf
+  if {[regexp {^\s*(rise|fall)_transition} $line]} {
+    set rf ""
+  }
+  if {$type ne "" && $rf ne "" && [regexp {^(\s*values\(")([-0-9., ]+)("\);)$} $line -> head values tail]} {
+    if {[catch {shift $pin $rf $side $related $type} amount]} {
+      lappend kept "$pin $rf $timing_type $related"
+      set amount 0
     }
-    set line [format "%s%.5f%s" $head [expr {$value + [dict get $shifts $key]}] $tail]
+    set values [lmap value [split $values ,] {format %.5f [expr {$value + $amount}]}]
+    set line $head[join $values ,]$tail
+    puts $report [format "%s %s %s %s %.2f" $pin $rf $timing_type $related $amount]
     incr moved
+    set rf ""
   }
   lappend edited $line
+}
+close $report
+if {[llength $kept]} {
+  puts "kept as written, with no time under one of the settings: [join $kept {; }]"
 }
 set handle [open $lib.part w]
 puts -nonewline $handle [join $edited \n]
 close $handle
 file rename -force $lib.part $lib
-puts "derates: [llength $paths] worst paths timed, $moved check values moved"
+puts "moved: $moved check values and clock-to-output tables, [llength $kept] kept"
