@@ -433,6 +433,11 @@ slice's files.
    * - ``srx_top_ss.lib``, ``srx_top_tt.lib``, ``srx_top_ff.lib``
      - timing models
      - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C), func mode
+   * - ``srx_top_ss_early.lib``, ``srx_top_tt_early.lib``,
+       ``srx_top_ff_early.lib``
+     - the same models with the early clock-to-output arcs, read as the min
+       library of their corner
+     - as above
    * - ``srx_top.v``
      - final netlist after the ECO stage, with slice and SRAM instances
      - every corner
@@ -486,9 +491,24 @@ gives the flat arrival with the drivers at the constraints' 4 fF load, and
 the chip's derates then move it as they move the flat path. A driver set
 after the SPEF has been read leaves its port's net without parasitics in
 OpenSTA, so the SPEF is read again after the drivers. Each setting is one
-full timing update, and a corner's session takes about 12 minutes at one
+full timing update, and a corner's session takes about 10 minutes at one
 thread. The slice's models still carry the derates alone, from a path
 search at each input.
+
+A Liberty timing group holds one delay table for each output edge, and the
+model writer fills it with the late clock-to-output delay. A chip that
+timed hold at srx_top's outputs with it would see the data arrive later than
+it does. The early delays therefore go into a second library for each
+corner, ``srx_top_<corner>_early.lib``, which differs from the first only in
+its clock-to-output tables and its library name. A chip reads it as the min
+library of the corner, as the hand-off check does with ``read_liberty -min``
+in OpenSTA. A min and a max library for one corner is the usual way to give
+a block separate early and late delays. Min and max values in one file
+were not used, because Liberty gives them only to clock-tree arcs, and an
+SDC adjustment at the outputs would have to be kept apart from the chip's
+own output constraints. The early tables are set like the late ones, so that
+the model gives the flat early arrival with the drivers at the constraints'
+4 fF load.
 
 Known limits
 ------------
@@ -527,14 +547,14 @@ Known limits
   the views should add those figures to its hold and setup margins at the
   block's outputs. Flat timing of both levels is the reference, and it is
   met in both modes at SS and FF.
-* The top's Liberty is optimistic at its outputs in hold against flat
-  timing of both levels (``make check-handoff``, written flat on release
-  1.0's databases). Each clock-to-output arc is the late one, so hold at
-  the outputs is up to 29.2 ps optimistic at SS and 16.2 ps at FF
-  (``scan_out``, and 28.5 ps at ``fec_data``). Setup at every port and
-  hold at the inputs agree with flat timing to 0.1 ps. A chip that times
-  the block with the Liberty should add those figures to its hold margins
-  at the block's outputs.
+* The top's Liberty agrees with flat timing of both levels to 0.1 ps at
+  every port group, in setup and hold at SS and FF (``make check-handoff``,
+  written flat on release 1.0's databases), when the early library of the
+  corner is read as the min library. Without it, hold at the outputs is up
+  to 29.2 ps optimistic at SS. The values are set at the constraints'
+  BUFx4 drivers and 4 fF loads. With other drivers and loads the arcs
+  follow the tables of the block's own output drivers, and the check does
+  not cover those.
 * The model turns the ports' maximum delays to their synchronizers
   (``rst_n``, and ``hresetn`` to ``clk_dsp``) into setup arcs, and the
   exceptions that bound them name cells inside the block, so a chip that

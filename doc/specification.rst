@@ -1020,7 +1020,8 @@ each level's hand-off folder alone with the kit's Liberty, one session for
 each mode and corner, and its clocks, findings and worst slacks must equal
 those that the folder's readme gives. It then times the top's ports at SS and
 FF twice under the hand-off's func constraints of the corner: once with the
-hand-off Liberty of srx_top in a cell of its own, and once flat with both
+hand-off Liberty of srx_top in a cell of its own, with the early Liberty of
+the corner as the min library, and once flat with both
 levels' netlists and SPEF. The ports fall into five groups (the samples, the
 FEC outputs, ``fec_freeze``, the AHB port with ``hresetn`` and ``irq``, and
 the scan ports), and a group passes when no port's setup or hold slack with

@@ -235,7 +235,8 @@ reports-record:
 # SELF-TEST
 # Each check runs on a bad input (a limit tightened past any layout, or a damaged copy of its data) and must fail
 # for that reason. The four-state run is left out, because it belongs to the bench. One flat session is also run on
-# a copy of the top's SPEF that lacks the net of u_slice3/dec_out[0], and must stop on that pin.
+# a copy of the top's SPEF that lacks the net of u_slice3/dec_out[0], and must stop on that pin. The top's ports
+# are timed once more with the late Liberty standing in for the early one, and hold at the outputs must fail.
 SELFTEST := $(CHECKS)/selftest
 checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-tried handoff-port-sessions-tried
 	@rm -rf $(SELFTEST)
@@ -247,6 +248,13 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 	@awk '$$1 == "port" && $$3 == "samples" && $$6 != "INF" && !done {$$6 += 100000; done = 1} {print}' \
 	  $(HANDOFF_PORTS)/liberty_FF.txt > $(SELFTEST)/handoff_ports_optimistic/liberty_FF.txt
 	@rm -f $(SELFTEST)/handoff_ports_session/flat_SS.txt
+	@mkdir -p $(SELFTEST)/handoff_ports_late
+	@cp $(HANDOFF_PORTS)/flat_SS.txt $(HANDOFF_PORTS)/flat_FF.txt $(SELFTEST)/handoff_ports_late/ 2>/dev/null; true
+	@$(foreach run,liberty_SS liberty_FF,KIND=liberty CORNER=$(call port_corner,$(run)) \
+	  OUT=$(SELFTEST)/handoff_ports_late/$(run) THREADS=$(CHECK_THREADS) HANDOFF=$(TOP_HANDOFF_DIR) \
+	  LIBERTY=$(call port_liberty,$(run)) EARLY_LIBERTY=$(call port_liberty,$(run)) \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit flow/handoff/ports.tcl \
+	  > $(SELFTEST)/handoff_ports_late/$(run).log 2>&1;) true
 	@for case in boundary_class boundary_session boundary_optimistic; do \
 	  mkdir -p $(SELFTEST)/$$case; \
 	  cp $(addprefix $(BOUNDARY)/,$(addsuffix .txt,$(BOUNDARY_RUNS))) $(SELFTEST)/$$case/ 2>/dev/null; \
@@ -342,6 +350,8 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 	  HANDOFF_PORTS_DATA=$(SELFTEST)/handoff_ports_optimistic HANDOFF_PORT_TOLERANCE_PS=1000; \
 	expect handoff_ports_session handoff-ports 'cannot run, .*flat_SS.txt is missing' \
 	  HANDOFF_PORTS_DATA=$(SELFTEST)/handoff_ports_session; \
+	expect handoff_ports_late handoff-ports 'fec hold at SS: Liberty [0-9.]* ps above flat' \
+	  HANDOFF_PORTS_DATA=$(SELFTEST)/handoff_ports_late; \
 	expect boundary_optimistic boundary-timing 'to_spine_e6 hold at func SS: views [0-9.]* ps above flat' \
 	  BOUNDARY_DATA=$(SELFTEST)/boundary_optimistic BOUNDARY_TOLERANCE_PS=1000; \
 	unjoined=$(SELFTEST)/unjoined/flat/func_FF; \
@@ -425,19 +435,20 @@ port_corner = $(word 2,$(subst _, ,$(1)))
 port_suffix = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(call port_corner,$(1)))))
 port_sdc = $(TOP_HANDOFF_DIR)/srx_top.func.$(call port_suffix,$(1)).sdc
 port_liberty = $(TOP_HANDOFF_DIR)/srx_top_$(call port_suffix,$(1)).lib
+port_early_liberty = $(TOP_HANDOFF_DIR)/srx_top_$(call port_suffix,$(1))_early.lib
 PORT_SLICE_SDC := constraints/srx_slice.func.sdc constraints/srx_slice.common.sdc
 
 $(HANDOFF_PORTS)/liberty_%.hash: FORCE
-	$(call input_hash,$(call port_liberty,liberty_$*) $(call port_sdc,liberty_$*) $(TOP_HANDOFF_DIR)/srx_top.v \
-	  flow/handoff/ports.tcl $(SESSION_SCRIPTS))
+	$(call input_hash,$(call port_liberty,liberty_$*) $(call port_early_liberty,liberty_$*) $(call port_sdc,liberty_$*) \
+	  $(TOP_HANDOFF_DIR)/srx_top.v flow/handoff/ports.tcl $(SESSION_SCRIPTS))
 $(HANDOFF_PORTS)/flat_%.hash: FORCE
 	$(call input_hash,$(FLAT_INPUTS) $(call port_sdc,flat_$*) flow/handoff/ports.tcl $(SESSION_SCRIPTS) $(PORT_SLICE_SDC))
 $(HANDOFF_PORTS)/%.txt: $(HANDOFF_PORTS)/%.hash
 	@rm -f $@
 	@echo "hand-off ports $* > $(HANDOFF_PORTS)/$*.log"
 	@KIND=$(word 1,$(subst _, ,$*)) CORNER=$(call port_corner,$*) OUT=$(HANDOFF_PORTS)/$* THREADS=$(CHECK_THREADS) \
-	  HANDOFF=$(TOP_HANDOFF_DIR) LIBERTY=$(call port_liberty,$*) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-	  TOP_SPEF=$(CHECK_TOP_SPEF) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) SLICE_SPEF=$(CHECK_SLICE_SPEF) \
+	  HANDOFF=$(TOP_HANDOFF_DIR) LIBERTY=$(call port_liberty,$*) EARLY_LIBERTY=$(call port_early_liberty,$*) \
+	  TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) SLICE_SPEF=$(CHECK_SLICE_SPEF) \
 	  SLICE_SDC="$(PORT_SLICE_SDC)" \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit flow/handoff/ports.tcl > $(HANDOFF_PORTS)/$*.log 2>&1 \
 	  || { rm -f $@; grep -v '^Warning' $(HANDOFF_PORTS)/$*.log | tail -5; exit 1; }

@@ -110,8 +110,9 @@ TOP_LIBERTY_SCRIPTS := flow/top/flat_liberty.tcl flow/checks/spef_join.tcl flow/
   flow/gated_liberty.tcl flow/platform.tcl
 TOP_LIBERTY_CORNERS := ss tt ff
 TOP_LIBERTIES := $(foreach corner,$(TOP_LIBERTY_CORNERS),$(TV)/srx_top_$(corner).lib)
+TOP_EARLY_LIBERTY_NAMES := $(foreach corner,$(TOP_LIBERTY_CORNERS),srx_top_$(corner)_early.lib)
 TOP_LIBERTY_HASHES := $(foreach corner,$(TOP_LIBERTY_CORNERS),$(TV)/liberty_$(corner).hash)
-TOP_VIEWS := $(TV)/srx_top.lef $(TOP_LIBERTIES)
+TOP_VIEWS := $(TV)/srx_top.lef $(TOP_LIBERTIES) $(addprefix $(TV)/,$(TOP_EARLY_LIBERTY_NAMES))
 
 $(TV)/lef.hash: $(TOP_VIEWS_FINAL).odb flow/top/views.tcl $(FLOW_COMMON) FORCE
 	$(hash)
@@ -124,10 +125,12 @@ $(TV)/liberty_%.hash: $(TOP_VIEWS_FINAL).v $(TOP_VIEWS_FINAL).spef $(TOP_VIEWS_S
 # make signoff runs make without -j, so the three sessions are started side by side here, each with its own log. A
 # corner reruns only when its hash is newer than its Liberty, and the ones that did not rerun are touched
 # afterwards, so that the group is current for the next make.
-$(TOP_LIBERTIES) &: $(TOP_LIBERTY_HASHES)
+$(TOP_LIBERTIES) $(addprefix $(TV)/,$(TOP_EARLY_LIBERTY_NAMES)) &: $(TOP_LIBERTY_HASHES)
 	@runs=; for corner in $(TOP_LIBERTY_CORNERS); do \
 	  lib=$(TV)/srx_top_$$corner.lib; \
-	  if [ -e $$lib ] && [ ! $(TV)/liberty_$$corner.hash -nt $$lib ]; then continue; fi; \
+	  if [ -e $$lib ] && [ -e $(TV)/srx_top_$${corner}_early.lib ] && [ ! $(TV)/liberty_$$corner.hash -nt $$lib ]; then \
+	    continue; \
+	  fi; \
 	  echo "liberty_$$corner > $(TV)/liberty_$$corner.log"; \
 	  CORNER=$$(echo $$corner | tr a-z A-Z) OUT=$(TV) THREADS=$(TOP_LIBERTY_THREADS) \
 	    TOP_NETLIST=$(TOP_VIEWS_FINAL).v TOP_SPEF=$(TOP_VIEWS_FINAL).spef SLICE_NETLIST=$(TOP_VIEWS_SLICE_FINAL).v \
@@ -140,7 +143,7 @@ $(TOP_LIBERTIES) &: $(TOP_LIBERTY_HASHES)
 	for corner in $$failed; do tail -20 $(TV)/liberty_$$corner.log; done; \
 	if [ -n "$$failed" ]; then echo "top Liberty failed at:$$failed"; exit 1; fi; \
 	for corner in $(TOP_LIBERTY_CORNERS); do \
-	  case "$$runs " in *" $$corner:"*) ;; *) touch $(TV)/srx_top_$$corner.lib ;; esac; \
+	  case "$$runs " in *" $$corner:"*) ;; *) touch $(TV)/srx_top_$$corner.lib $(TV)/srx_top_$${corner}_early.lib ;; esac; \
 	done
 
 .SECONDARY: $(TOP_LIBERTY_HASHES)
@@ -153,7 +156,7 @@ TOP_HANDOFF_SESSIONS ?= $(T)/handoff_sessions
 TOP_HANDOFF_FINAL ?= $(T)/final
 TOP_HANDOFF_VIEWS ?= $(TV)
 include flow/handoff/handoff.mk
-$(eval $(call handoff,srx_top,$(TOP_HANDOFF_DIR),$(TOP_HANDOFF_SESSIONS),$(TOP_HANDOFF_FINAL),$(TOP_HANDOFF_VIEWS),DESIGN=srx_top SLICE_VIEWS=$(TOP_SLICE_VIEW_DIR),$(TOP_SLICE_VIEW_FILES)))
+$(eval $(call handoff,srx_top,$(TOP_HANDOFF_DIR),$(TOP_HANDOFF_SESSIONS),$(TOP_HANDOFF_FINAL),$(TOP_HANDOFF_VIEWS),DESIGN=srx_top SLICE_VIEWS=$(TOP_SLICE_VIEW_DIR),$(TOP_SLICE_VIEW_FILES),$(TOP_EARLY_LIBERTY_NAMES)))
 TOP_HANDOFF := $(TOP_HANDOFF_DIR)/readme.txt
 
 # STAGES

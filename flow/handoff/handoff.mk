@@ -13,13 +13,14 @@ handoff_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(word 2,$(subst ., ,
 
 # RULES OF ONE LEVEL
 # Arguments: design, hand-off folder, session folder, stem of the final layout's files (odb, gds, v, spef), folder
-# of the views, environment of the sessions, and their further inputs. Each mode is resolved at each corner in one
-# OpenROAD session and read back in a second one, and the readme is written only when the two agree. Both read the
-# kit's Liberty with the clock gates' test-enable condition taken out of the sequential files. A third session
-# reads the resolved SDC with the kit's files as they stand, which is what a chip team gets without the edit.
+# of the views, environment of the sessions, their further inputs, and the names of further files in the folder of
+# the views. Each mode is resolved at each corner in one OpenROAD session and read back in a second one, and the
+# readme is written only when the two agree. Both read the kit's Liberty with the clock gates' test-enable
+# condition taken out of the sequential files. A third session reads the resolved SDC with the kit's files as they
+# stand, which is what a chip team gets without the edit.
 define handoff
 $(1)_HANDOFF_RUNS := $$(foreach mode,$$(HANDOFF_MODES),$$(addprefix $(1).$$(mode).,$$(HANDOFF_CORNERS)))
-$(1)_HANDOFF_VIEWS := $(2)/$(1).lef $$(foreach corner,$$(HANDOFF_CORNERS),$(2)/$(1)_$$(corner).lib)
+$(1)_HANDOFF_VIEWS := $(2)/$(1).lef $$(foreach corner,$$(HANDOFF_CORNERS),$(2)/$(1)_$$(corner).lib) $$(addprefix $(2)/,$(8))
 $(1)_HANDOFF_FILES := $(2)/$(1).gds $(2)/$(1).v $(2)/$(1).spef $$($(1)_HANDOFF_VIEWS) \
   $$(addprefix $(2)/,$$(addsuffix .sdc,$$($(1)_HANDOFF_RUNS)))
 $(1)_HANDOFF_COMPARISONS := $$(addprefix $(3)/,$$(addsuffix .compare,$$($(1)_HANDOFF_RUNS)))

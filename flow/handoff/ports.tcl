@@ -11,7 +11,7 @@ sta::set_thread_count $::env(THREADS)
 set sdc $folder/srx_top.func.$suffix.sdc
 set input_files [list $sdc]
 if {$kind eq "liberty"} {
-  lappend input_files $folder/srx_top.v $::env(LIBERTY)
+  lappend input_files $folder/srx_top.v $::env(LIBERTY) $::env(EARLY_LIBERTY)
 } elseif {$kind eq "flat"} {
   foreach name {TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF} {
     lappend input_files $::env($name)
@@ -34,7 +34,7 @@ read_liberty $sram_lib
 
 # DESIGN
 # The Liberty is timed as a chip team would place it: one instance of srx_top in a cell whose ports have the same
-# names, read with the hand-off's own constraints at the corner.
+# names, read with the hand-off's own constraints at the corner, and the early Liberty as the min library.
 set kept 0
 set dropped 0
 set slices {}
@@ -43,6 +43,7 @@ for {set index 0} {$index < 8} {incr index} {
 }
 if {$kind eq "liberty"} {
   read_liberty $::env(LIBERTY)
+  read_liberty -min $::env(EARLY_LIBERTY)
   set handle [open $folder/srx_top.v]
   set header ""
   while {[gets $handle line] >= 0} {

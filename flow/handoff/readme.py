@@ -24,6 +24,7 @@ LEVELS = {
                   "GDS. The SRAM cells are empty, because the kit has no layout for them",
         "liberty": "timing model of both levels flat (the final netlists and SPEF of the top and of the slice in "
                    "each copy), write_timing_model in flow/top/flat_liberty.tcl",
+        "early": "the same model with the early clock-to-output arcs, the min library of the corner",
         "notes": [
             "The netlist and the SPEF stop at the slice instances, whose own netlist, SPEF and Liberty come with "
             "the slice's hand-off. The timing figures below read the slice through its Liberty view at each "
@@ -31,7 +32,10 @@ LEVELS = {
             "The Liberty models of srx_top were written from flat timing of both levels, so they stand alone and "
             "need no slice view. Their setup and hold values at the inputs include the constraints' 5% derates "
             "and the BUFx4 drivers' edges, less the drivers' own delays, which the chip's session adds at the "
-            "model's pins. Their clock-to-output arcs are the late ones, which the chip's derates then move.",
+            "model's pins. Each corner's model comes as two libraries that differ only in their clock-to-output "
+            "arcs: srx_top_<corner>.lib with the late ones and srx_top_<corner>_early.lib with the early ones. "
+            "A chip reads the early one as the min library of the corner (read_liberty -min in OpenSTA), or hold "
+            "at the outputs is timed with the late arcs and is optimistic. The chip's derates move both.",
         ],
     },
 }
@@ -81,6 +85,8 @@ def main():
     ]
     for corner, _ in CORNERS:
         rows.append((f"{design}_{corner.lower()}.lib", corner, "func", level["liberty"]))
+        if "early" in level:
+            rows.append((f"{design}_{corner.lower()}_early.lib", corner, "func", level["early"]))
     rows.append((f"{design}.v", "all", "both", "final.v, the netlist of the final layout"))
     rows.append((f"{design}.spef", "SS, TT, FF", "both", "final.spef, extracted by OpenROAD from the final layout"))
     for mode in MODES:

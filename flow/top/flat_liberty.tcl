@@ -58,7 +58,8 @@ puts "parasitics: $unannotated drivers unannotated, [llength $joined] slice pins
 
 # The model is written under a name of its own, so that a session that stops leaves no view behind.
 set lib $out/srx_top_$suffix.lib
-file delete $lib
+set early_lib $out/srx_top_${suffix}_early.lib
+file delete $lib $early_lib
 write_timing_model -library_name srx_top_$suffix -cell_name srx_top $out/srx_top_$suffix.model.lib
 
 # FLAT PORT TIMES
@@ -214,7 +215,10 @@ set chip_derated_times [chip_times]
 # A check value moves by what the drivers and derates change in the flat required time at its input, less the
 # chip's driver delays at the input and at the clock pin, late data and early clock for setup, early data and late
 # clock for hold. A clock-to-output table moves by the difference between the flat arrival with the drivers and
-# the chip's. A port that the model times and that no setting constrains keeps its value and is listed.
+# the chip's.
+# A Liberty timing group carries one delay for each edge, so the early clock-to-output tables go into a library of
+# their own, the same as the model in all else. A chip reads it as the min library of the corner (read_liberty -min
+# in OpenSTA). A port that the model times and that no setting constrains keeps its value and is listed.
 proc time_of {times key} {
   set value [dict get $times $key]
   if {$value eq ""} {
@@ -245,6 +249,7 @@ set related ""
 set type ""
 set rf ""
 set edited {}
+set early {}
 set moved 0
 set kept {}
 foreach line $lines {
@@ -262,25 +267,37 @@ foreach line $lines {
   if {[regexp {^\s*(rise|fall)_transition} $line]} {
     set rf ""
   }
+  set early_line [regsub {^library \((\w+)\)} $line {library (\1_early)}]
   if {$type ne "" && $rf ne "" && [regexp {^(\s*values\(")([-0-9., ]+)("\);)$} $line -> head values tail]} {
-    if {[catch {shift $pin $rf $side $related $type} amount]} {
-      lappend kept "$pin $rf $timing_type $related"
-      set amount 0
+    set sides [expr {$type eq "arc" ? {max min} : [list $side]}]
+    set amounts {}
+    foreach arc_side $sides {
+      if {[catch {shift $pin $rf $arc_side $related $type} amount]} {
+        lappend kept "$pin $rf $timing_type $related $arc_side"
+        set amount 0
+      }
+      lappend amounts $amount
+      puts $report [format "%s %s %s %s %s %.2f" $pin $rf $timing_type $related $arc_side $amount]
     }
-    set values [lmap value [split $values ,] {format %.5f [expr {$value + $amount}]}]
-    set line $head[join $values ,]$tail
-    puts $report [format "%s %s %s %s %.2f" $pin $rf $timing_type $related $amount]
+    set late_values [lmap value [split $values ,] {format %.5f [expr {$value + [lindex $amounts 0]}]}]
+    set early_values [lmap value [split $values ,] {format %.5f [expr {$value + [lindex $amounts end]}]}]
+    set line $head[join $late_values ,]$tail
+    set early_line $head[join $early_values ,]$tail
     incr moved
     set rf ""
   }
   lappend edited $line
+  lappend early $early_line
 }
 close $report
 if {[llength $kept]} {
   puts "kept as written, with no time under one of the settings: [join $kept {; }]"
 }
-set handle [open $lib.part w]
-puts -nonewline $handle [join $edited \n]
-close $handle
+foreach {file content} [list $lib $edited $early_lib $early] {
+  set handle [open $file.part w]
+  puts -nonewline $handle [join $content \n]
+  close $handle
+}
+file rename -force $early_lib.part $early_lib
 file rename -force $lib.part $lib
 puts "moved: $moved check values and clock-to-output tables, [llength $kept] kept"
