@@ -440,6 +440,11 @@ slice's files.
    * - ``srx_top_ss.lib``, ``srx_top_tt.lib``, ``srx_top_ff.lib``
      - timing models
      - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C), func mode
+   * - ``srx_top_ss_early.lib``, ``srx_top_tt_early.lib``,
+       ``srx_top_ff_early.lib``
+     - the same models with the early clock-to-output arcs, read as the min
+       library of their corner
+     - as above
    * - ``srx_top.v``
      - final netlist after the ECO stage, with slice and SRAM instances
      - every corner
@@ -473,6 +478,44 @@ SPEF with the tree propagated, from the func constraints without the port
 drivers. A model writer with several corners loaded gives the fast view the
 slow clock-to-output, and one that sees a driver on a clock port counts it
 into every arc.
+
+The top's models are written from flat timing of both levels, as the flat
+timing check reads them: the top's final netlist and SPEF, the slice's in
+each of the eight copies, every net that crosses a slice edge joined from
+both halves, and the slice's own exceptions in each copy. A model written
+with the slices' views linked in would carry the views' optimism into the
+samples, which enter the slices directly, and into every path through a
+slice. The model writer sets the derates aside and is run without the port
+drivers, because it would count a clock port's driver into every arc. The
+flat design is then timed three times: under the writer's settings, with
+the constraints' BUFx4 drivers, and with the drivers and the derates. The
+model itself is timed in a cell of its own with the same drivers and loads,
+as a chip's session times it. Each setup and hold value at an input moves
+by what the drivers and derates change in the flat required time at that
+input, less the driver delays that the chip's session adds at the model's
+data and clock pins. Each clock-to-output table moves so that the model
+gives the flat arrival with the drivers at the constraints' 4 fF load, and
+the chip's derates then move it as they move the flat path. A driver set
+after the SPEF has been read leaves its port's net without parasitics in
+OpenSTA, so the SPEF is read again after the drivers. Each setting is one
+full timing update, and a corner's session takes about 10 minutes at one
+thread. The slice's models still carry the derates alone, from a path
+search at each input.
+
+A Liberty timing group holds one delay table for each output edge, and the
+model writer fills it with the late clock-to-output delay. A chip that
+timed hold at srx_top's outputs with it would see the data arrive later than
+it does. The early delays therefore go into a second library for each
+corner, ``srx_top_<corner>_early.lib``, which differs from the first only in
+its clock-to-output tables and its library name. A chip reads it as the min
+library of the corner, as the hand-off check does with ``read_liberty -min``
+in OpenSTA. A min and a max library for one corner is the usual way to give
+a block separate early and late delays. Min and max values in one file
+were not used, because Liberty gives them only to clock-tree arcs, and an
+SDC adjustment at the outputs would have to be kept apart from the chip's
+own output constraints. The early tables are set like the late ones, so that
+the model gives the flat early arrival with the drivers at the constraints'
+4 fF load.
 
 Known limits
 ------------
@@ -511,6 +554,20 @@ Known limits
   the views should add those figures to its hold and setup margins at the
   block's outputs. Flat timing of both levels is the reference, and it is
   met in both modes at SS and FF.
+* The top's Liberty agrees with flat timing of both levels to 0.1 ps at
+  every port group, in setup and hold at SS and FF (``make check-handoff``,
+  written flat on release 1.0's databases), when the early library of the
+  corner is read as the min library. Without it, hold at the outputs is up
+  to 29.2 ps optimistic at SS. The values are set at the constraints'
+  BUFx4 drivers and 4 fF loads. With other drivers and loads the arcs
+  follow the tables of the block's own output drivers, and the check does
+  not cover those.
+* The model turns the ports' maximum delays to their synchronizers
+  (``rst_n``, and ``hresetn`` to ``clk_dsp``) into setup arcs, and the
+  exceptions that bound them name cells inside the block, so a chip that
+  reads the Liberty sees ``hresetn`` fail by about 2.3 ns. Those paths
+  are bounded by the block's own constraints and must be waived at the
+  chip.
 * In shift mode the scan clock reaches each slice's two clock pins along
   separate paths, which part at the scan clock's port gate. The slice's
   shift constraints therefore leave out the hold of the D inputs of its

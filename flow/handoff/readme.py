@@ -13,6 +13,7 @@ LEVELS = {
         "opening": "srx_slice is the slice of Mansfield-SRX, placed eight times in srx_top "
                    "(u_slice0 to u_slice7).",
         "layout": "final.gds, the routed layout streamed by KLayout with the kit's cell layouts",
+        "liberty": "timing model of the final layout and its SPEF, write_timing_model in flow/slice/views.tcl",
         "notes": [],
     },
     "srx_top": {
@@ -21,10 +22,20 @@ LEVELS = {
                    "fakeregfile_128x64 SRAMs and the logic that they share.",
         "layout": "final.gds, the routed layout streamed by KLayout with the kit's cell layouts and the slice's "
                   "GDS. The SRAM cells are empty, because the kit has no layout for them",
+        "liberty": "timing model of both levels flat (the final netlists and SPEF of the top and of the slice in "
+                   "each copy), write_timing_model in flow/top/flat_liberty.tcl",
+        "early": "the same model with the early clock-to-output arcs, the min library of the corner",
         "notes": [
             "The netlist and the SPEF stop at the slice instances, whose own netlist, SPEF and Liberty come with "
             "the slice's hand-off. The timing figures below read the slice through its Liberty view at each "
             "corner and the SRAM through the kit's one typical view, which the constraints derate by 10%.",
+            "The Liberty models of srx_top were written from flat timing of both levels, so they stand alone and "
+            "need no slice view. Their setup and hold values at the inputs include the constraints' 5% derates "
+            "and the BUFx4 drivers' edges, less the drivers' own delays, which the chip's session adds at the "
+            "model's pins. Each corner's model comes as two libraries that differ only in their clock-to-output "
+            "arcs: srx_top_<corner>.lib with the late ones and srx_top_<corner>_early.lib with the early ones. "
+            "A chip reads the early one as the min library of the corner (read_liberty -min in OpenSTA), or hold "
+            "at the outputs is timed with the late arcs and is optimistic. The chip's derates move both.",
         ],
     },
 }
@@ -73,8 +84,9 @@ def main():
         (f"{design}.lef", "all", "both", f"abstract of the final layout, write_abstract_lef in {views}"),
     ]
     for corner, _ in CORNERS:
-        rows.append((f"{design}_{corner.lower()}.lib", corner, "func",
-                     f"timing model of the final layout and its SPEF, write_timing_model in {views}"))
+        rows.append((f"{design}_{corner.lower()}.lib", corner, "func", level["liberty"]))
+        if "early" in level:
+            rows.append((f"{design}_{corner.lower()}_early.lib", corner, "func", level["early"]))
     rows.append((f"{design}.v", "all", "both", "final.v, the netlist of the final layout"))
     rows.append((f"{design}.spef", "SS, TT, FF", "both", "final.spef, extracted by OpenROAD from the final layout"))
     for mode in MODES:
