@@ -57,7 +57,7 @@ $(S)/route_extract.hash: $(S)/route.odb flow/slice/extract.tcl FORCE
 	$(hash)
 $(S)/route.spef: $(S)/route_extract.hash
 	$(call run_log,$(BACKEND_ENV) IN=$(S)/route.odb SPEF=$@ $(OPENROAD) flow/slice/extract.tcl,$(S)/route_extract.log)
-$(S)/finish.hash: $(S)/route.odb $(S)/route_extract.hash flow/slice/finish.tcl $(BACKEND_COMMON) $(SLICE_SDC_FILES) FORCE
+$(S)/finish.hash: $(S)/route.odb $(S)/route_extract.hash flow/slice/finish.tcl flow/route_retry.tcl $(BACKEND_COMMON) $(SLICE_SDC_FILES) FORCE
 	$(hash)
 $(S)/final.odb $(S)/final.def $(S)/final.v $(S)/final.spef &: $(S)/finish.hash | $(S)/route.spef
 	$(call run_log,$(BACKEND_ENV) IN=$(S)/route.odb SPEF=$(S)/route.spef $(OPENROAD) flow/slice/finish.tcl,$(S)/finish.log)

@@ -68,7 +68,7 @@ $(T)/route_extract.hash: $(T)/route.odb flow/slice/extract.tcl FORCE
 	$(hash)
 $(T)/route.spef: $(T)/route_extract.hash
 	$(call run_log,$(TOP_BACKEND_ENV) IN=$(T)/route.odb SPEF=$@ $(OPENROAD) flow/slice/extract.tcl,$(T)/route_extract.log)
-$(T)/finish.hash: $(T)/route.odb $(T)/route_extract.hash flow/top/finish.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC_FILES) FORCE
+$(T)/finish.hash: $(T)/route.odb $(T)/route_extract.hash flow/top/finish.tcl flow/route_retry.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC_FILES) FORCE
 	$(hash)
 $(T)/finish.odb $(T)/finish.spef &: $(T)/finish.hash | $(T)/route.spef
 	$(call run_log,$(TOP_BACKEND_ENV) IN=$(T)/route.odb SPEF=$(T)/route.spef $(OPENROAD) flow/top/finish.tcl,$(T)/finish.log)
@@ -77,13 +77,13 @@ $(T)/finish.odb $(T)/finish.spef &: $(T)/finish.hash | $(T)/route.spef
 # Net names, slew on the nets that the resizer skipped, and the last hold misses on extracted parasitics: shift
 # mode first, then functional mode, one session each
 $(T)/eco_shift.hash: private VARS = slice_hold $(TOP_SLICE_HOLD_DERATE)
-$(T)/eco_shift.hash: $(T)/finish.odb $(T)/finish.spef flow/top/eco.tcl flow/top/port_references.tcl $(TOP_BACKEND_COMMON) $(TOP_SHIFT_SDC) $(TOP_SDC_FILES) FORCE
+$(T)/eco_shift.hash: $(T)/finish.odb $(T)/finish.spef flow/top/eco.tcl flow/top/port_references.tcl flow/route_retry.tcl $(TOP_BACKEND_COMMON) $(TOP_SHIFT_SDC) $(TOP_SDC_FILES) FORCE
 	$(hash)
 $(T)/eco_shift.odb $(T)/eco_shift.spef &: $(T)/eco_shift.hash
 	$(call run_log,$(TOP_BACKEND_ENV) SDC=$(TOP_SHIFT_SDC) MODE=shift IN=$(T)/finish.odb SPEF=$(T)/finish.spef \
 	  $(OPENROAD) flow/top/eco.tcl,$(T)/eco_shift.log)
 $(T)/eco_func.hash: private VARS = slice_hold $(TOP_SLICE_HOLD_DERATE)
-$(T)/eco_func.hash: $(T)/eco_shift.odb $(T)/eco_shift.spef flow/top/eco.tcl flow/top/port_references.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC_FILES) FORCE
+$(T)/eco_func.hash: $(T)/eco_shift.odb $(T)/eco_shift.spef flow/top/eco.tcl flow/top/port_references.tcl flow/route_retry.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC_FILES) FORCE
 	$(hash)
 $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef &: $(T)/eco_func.hash
 	$(call run_log,$(TOP_BACKEND_ENV) MODE=func IN=$(T)/eco_shift.odb SPEF=$(T)/eco_shift.spef $(OPENROAD) flow/top/eco.tcl,$(T)/eco_func.log)

@@ -4,6 +4,7 @@ set mode $::env(MODE)
 set stage eco_$mode
 open_top_corners $::env(IN) $::env(SPEF)
 source [file dirname [info script]]/port_references.tcl
+source [file dirname [info script]]/../route_retry.tcl
 align_port_references $out/${stage}_port_references.rpt
 set block [ord::get_db_block]
 report_timing_summary $out/${stage}_before_repair.rpt
@@ -530,8 +531,8 @@ proc end_global_route {label} {
 }
 
 # On a routed database the router can stop with DRT-1231 (a pin without an access point) on an instance that the
-# repair did not touch. The wires on that instance are then destroyed, its nets routed again globally, and the
-# detailed route started over, four times at most. The router keeps the die area of its first run in the
+# repair did not touch. The wires on that instance are then destroyed (flow/route_retry.tcl), its nets routed again
+# globally, and the detailed route started over, four times at most. The router keeps the die area of its first run in the
 # session, so every later run first reads the design again with pin_access, after the window is set.
 # Returns the markers on nets that were routed from scratch.
 proc route_changes {label changed_insts fresh} {
@@ -574,31 +575,11 @@ proc route_changes {label changed_insts fresh} {
     if {![catch {tee -file $route_log $command} message]} {
       return [markers_on_nets $violations $rerouted]
     }
-    set handle [open $route_log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
-    close $handle
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 4} {
+    if {$message ne "DRT-1231" || $attempt == 4} {
       error "$stage: detailed route stopped in attempt $attempt: $message"
     }
     global_route -start_incremental
-    foreach {match pin} $pins {
-      set inst_name [file dirname $pin]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "$stage: no instance $inst_name"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      lappend changed_insts $inst
-      puts "$stage: wires of [$inst getName] destroyed after attempt $attempt"
-    }
+    lappend changed_insts {*}[free_unreachable_pins $route_log $stage]
     global_route -end_incremental -allow_congestion
   }
 }

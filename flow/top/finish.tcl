@@ -13,10 +13,9 @@ global_route -end_incremental
 set violations $out/finish_drc.rpt
 # The reroute is cut at eight passes, because markers that the main route left stay put and each further
 # pass takes the whole die. Markers are counted and left to sign-off's routing and DRC checks.
-# The router can stop with DRT-1231 (a pin without an access point) on a cell that no swap touched, as in the
-# ECO stage. The wires on that cell are then destroyed, its nets routed again globally, and the route started
+# After a DRT-1231 stop (flow/route_retry.tcl) the cells' nets are routed again globally, and the route started
 # over with fresh pin access, four times at most.
-set block [ord::get_db_block]
+source [file dirname [info script]]/../route_retry.tcl
 set options {}
 for {set attempt 1} {1} {incr attempt} {
   set route_log $out/finish_route_$attempt.log
@@ -25,29 +24,11 @@ for {set attempt 1} {1} {incr attempt} {
   if {![catch {tee -file $route_log $command} message]} {
     break
   }
-  set handle [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 4} {
+  if {$message ne "DRT-1231" || $attempt == 4} {
     error "finish: detailed route stopped in attempt $attempt: $message"
   }
   global_route -start_incremental
-  foreach {match pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
-    }
-    if {$inst eq "NULL"} {
-      error "finish: no instance [file dirname $pin]"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "finish: wires of [$inst getName] destroyed after attempt $attempt"
-  }
+  free_unreachable_pins $route_log finish
   global_route -end_incremental -allow_congestion
   pin_access
   set options -no_pin_access
