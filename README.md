@@ -22,8 +22,33 @@ signoff/srx_slice.toml --release` and `signoff run signoff/srx_top.toml
 --release` each gave **SIGNOFF PASS** (28 and 30 checks passed), as did
 the `--record` runs of `make signoff` (27 and 29). `make signoff` itself
 ends with its `checks` step failed, on the own check `boundary-timing`
-alone (see Open). The commits after 957a626 change documents and run
-records only.
+alone, which `signoff/pending` lists with its figures.
+
+The flow at the head of `main` has changed since 957a626 and has not yet
+been built in full by `make signoff`, so release 1.0 stays the signed-off
+state and its commit stays buildable. The changes, each with the trial
+that measured it:
+
+- Every slice port meets one buffer at its pin, in a band that placement
+  keeps clear, and each clock its tree's root (`runs/slice_ports.rst`).
+  The slice built with it has 293.7 Ohm at most between a pin and the
+  cells on its net (2,368.7 Ohm in release 1.0), and the boundary check
+  passes on release 1.0's top with its views.
+- The top's constraints derate the slice views' arcs by the slice's own
+  early and late spread (0.895 and 1.110), which the slice's views stage
+  measures at each corner and `check-clock-spread` judges; the hold
+  repair's extra 0.78 at the slices goes (`runs/boundary_views.rst`).
+- The top's tree is balanced on global routes, the E6 pair registers get
+  feeds and a latency goal of their own, the top's crossing registers
+  take the slice's shift-mode exception, and the chains are ordered by
+  tree leaf (`runs/top_hold_tree.rst`): 946 hold buffers at the route
+  stage's global route against 3,604 at the same point in release 1.0.
+- The top's hand-off Liberty is written from flat timing of both levels,
+  and `check-handoff` compares it with flat timing at the top's ports.
+- The surviving mutants have kept proofs (`make mutant-proofs`) and the
+  bench catches six more of the slice's (`runs/mutant_tests.rst`).
+
+TOP_TRIAL_PLACEHOLDER
 
 Every database and netlist of the run that was compared came out
 byte-identical to the seventh pass's (`runs/top_signoff_7.rst`), which had
@@ -178,8 +203,9 @@ make signoff                # both levels to GDS and hand-off views, the sign-of
                             # the scan shift benches and the project's own checks
 make slice-backend          # slice: synthesis to GDS, views and its scan shift bench
 make top-backend            # top: synthesis to GDS (with the ECO stage), views and hand-off in build/top/handoff
-make handoff                # both levels: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, and SDC resolved
-                            # for each mode and corner, with a readme, in build/<level>/handoff
+make handoff                # both levels: GDS, LEF, Liberty (SS, TT, FF; the top's with an early Liberty for
+                            # each corner, its min library), netlist, SPEF, and SDC resolved for each mode
+                            # and corner, with a readme, in build/<level>/handoff
 make checks                 # own checks on the final databases (flat timing, clocks, SLVT, IR, ...)
 make checks-selftest        # each own check on a bad input, where it must fail
 make reports-record         # copies the clock and gate-enable reports into runs/reports/
