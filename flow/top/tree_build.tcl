@@ -101,7 +101,12 @@ proc balance {units label} {
       }
       set load [lindex $loads 0]
       set at [location [[[ord::get_db_block] findInst [file dirname $load]] findITerm [file tail $load]]]
-      insert_chain [lmap pin $loads {get_pins $pin}] $count BUFx4f_ASAP7_75t_SL $at $at \
+      # A chain stacked at one point filled a gcell beside the spine's buses (E6 column 2: six buffers within
+      # 1 um, one overflow at global route), so each chain runs 1.5 um a buffer towards the die's centre line.
+      set centre_x [expr {[[[ord::get_db_block] getDieArea] xCenter] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+      set run [expr {($centre_x > [lindex $at 0] ? 1.5 : -1.5) * $count}]
+      set from [list [expr {[lindex $at 0] + $run}] [lindex $at 1]]
+      insert_chain [lmap pin $loads {get_pins $pin}] $count BUFx4f_ASAP7_75t_SL $from $at \
         ${label}_${pass}_[regsub -all {\W} $name _]
       incr added $count
       lappend padded [list $unit $latency]
