@@ -156,7 +156,7 @@ and the samples and ``fec_freeze`` are captured in a register close to their
 pins. The block assumes that a BUFx4_ASAP7_75t_R drives each input and that
 each port carries 4 fF. Every clock has 27 ps of setup and 10 ps of hold
 uncertainty, and cells and wires carry 5% early and late derates. The slice
-views' clock to output arcs carry 0.890 early and 1.100 late instead, the
+views' clock to output arcs carry 0.895 early and 1.110 late instead, the
 slices' own spread (specification, Slice views at the top). Setup is timed at
 SS and hold at SS and FF.
 

@@ -721,16 +721,22 @@ constraints' port driver (BUFx4_ASAP7_75t_R, 44 ps at the ``clk_dsp`` pin at
 SS). The reference is the latest arrival without derates at the ideal edge,
 which is what the arc models. The early factor is the lowest ratio of early
 arrival to reference over the 538 output edges, and the late factor the
-highest ratio of late arrival to reference. Each gets a margin of 0.005 and
-is rounded outward to the next 0.005. On release 1.0's slice:
+highest ratio of late arrival to reference. The top derates the view's arc,
+which lies a little below the nominal timing, so the same ratios are also
+taken against the arc at the constraints' 4 fF, and each derate covers the
+wider of the two. Each gets a margin of 0.005 and is rounded outward to the
+next 0.005. On release 1.0's slice, whose arcs lay up to 16% below nominal
+where a driver sat far from its pin (see below), the spread alone gave
+0.890 and 1.100 at SS. On the slice with a buffer at every pin
+(``slice_ports`` in the run records):
 
-======  ==========================  ==============================  =============
-corner  early factor                late factor                     derates
-======  ==========================  ==============================  =============
-SS      0.8973 (``eb_depth[0]``)    1.0922 (``grad_out[104]``)      0.890, 1.100
-TT      0.9024 (``eb_depth[0]``)    1.0810 (``grad_out[58]``)       0.895, 1.090
-FF      0.9085 (``eb_depth[0]``)    1.0733 (``grad_out[58]``)       0.900, 1.080
-======  ==========================  ==============================  =============
+======  =========================  ============================  ==============  ==============
+corner  early, spread and to arc   late, spread and to arc       nominal to arc  derates
+======  =========================  ============================  ==============  ==============
+SS      0.9036, 0.9058             1.0830, 1.1001                1.001 to 1.018  0.895, 1.110
+TT      0.9061, 0.9083             1.0768, 1.0922                1.001 to 1.016  0.900, 1.100
+FF      0.9108, 0.9134             1.0696, 1.0838                1.002 to 1.014  0.905, 1.090
+======  =========================  ============================  ==============  ==============
 
 The ideal edge sets the early factors and the driver's edge the late ones.
 The top's tree brings a sharper edge to the slices' ``clk_dsp`` pins than the
@@ -744,11 +750,11 @@ of the outputs only ``scan_out[1]`` sees.
 A session that loads SS and FF together takes a cell's derate from the
 library that it linked, so derates for each corner's view would not reach
 the FF corner of the flow's sessions. The constraints therefore give every
-view the widest pair, 0.890 early and 1.100 late (``slice_view_derates``),
+view the widest pair, 0.895 early and 1.110 late (``slice_view_derates``),
 which the flow, sign-off and the hand-off SDC read alike. At FF this costs
 the hold of a slice output about 1% of its arc (about 1.2 ps). The hold
-repair's own margin at slice outputs (Clock tree of the top) is applied on
-top of the constraints in its sessions only.
+repair at the top takes the same early derate at the slices; release 1.0's
+repair had used 0.78 there for the views' optimism.
 
 A view's setup and hold values at its inputs are single numbers.
 ``flow/slice/views.tcl`` takes setup at the kit's 320 ps input edge and hold
@@ -763,13 +769,14 @@ over 82 and 478 hold checks).
 
 The clock spread session also compares the arrivals with the view's arc
 itself at the constraints' 4 fF. Its report fails if the spread is wider than
-the constraints' pair, or if an early arrival is below 0.890 of its arc or a
-late one above 1.100. ``make check-clock-spread`` judges the three reports,
+the constraints' pair, or if an early arrival is below 0.895 of its arc or a
+late one above 1.110. ``make check-clock-spread`` judges the three reports,
 and it fails as well if a report was measured against other derates than the
 constraints give.
 
 The check fails on release 1.0's slice (late arrival 1.260 of the arc at
-``grad_out[43]`` at SS, 498 of 538 output edges above 1.100), because the
+``grad_out[43]`` at SS, 498 of 538 output edges above that release's 1.100),
+and passes at every corner on the slice with a buffer at every pin, because the
 arcs themselves lie 0.2% to 16% below the slice's nominal timing. The gap
 grows with the resistance between an output's driver and its pin, which is
 the second cause of the views' optimism, and which the derates are not meant
