@@ -776,8 +776,8 @@ constraints give.
 
 The check fails on release 1.0's slice (late arrival 1.260 of the arc at
 ``grad_out[43]`` at SS, 498 of 538 output edges above that release's 1.100),
-and passes at every corner on the slice with a buffer at every pin, because the
-arcs themselves lie 0.2% to 16% below the slice's nominal timing. The gap
+because its arcs lie 0.2% to 16% below the slice's nominal timing. It passes
+at every corner on the slice with a buffer at every pin. The gap
 grows with the resistance between an output's driver and its pin, which is
 the second cause of the views' optimism, and which the derates are not meant
 to cover. Only the outputs with less than 100 Ohm are modelled within 0.3%.
