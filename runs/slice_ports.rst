@@ -122,4 +122,20 @@ slices (commit d37740b), since with the view derates every hold row of
 func mode above is pessimistic, by 2.8 to 3.0 ps at the outputs into the
 top.
 
+Sign-off
+--------
+
+``signoff run signoff/srx_slice.toml -j 2 --out build/signoff_trial/srx_slice``
+on this build passed 27 checks and failed ``record`` alone, whose figures
+are release 1.0's until a ``--record`` run writes the new layout's (wire
+length 130,370 um against 133,320 um recorded). Worst setup is +3.8 ps at SS
+(``tap_in[105]`` to ``taps[105]``, an input now behind its port buffer;
+release 1.0: +11.5 ps), worst hold +10.7 ps, power 9.95 mW (9.87 mW).
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail wire_length_um: 1.3037e+05, recorded as 1.3332e+05 (within 2.67e+03)
+   SIGNOFF FAIL srx_slice (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 Not run on this build: the slice's scan shift bench and its hand-off.
