@@ -94,6 +94,16 @@ only).
 
 ### Closed
 
+- The top's hand-off Liberty is written from flat timing of both levels,
+  one session a corner side by side, with an early Liberty for each corner
+  that the chip reads as its min library. `check-handoff` times the top's
+  ports with them against flat timing: on release 1.0's databases every
+  port group agrees to 0.1 ps at SS and FF, where the Liberty linked with
+  the slice views was up to 80.1 ps optimistic (AHB setup).
+- The surviving mutants' claims have kept proofs: `make mutant-proofs`
+  rebuilds each from the design by a scripted edit and proves it
+  equivalent with SBY, with a control mutant per miter that must fail
+  (`runs/mutant_tests.rst`).
 - Release 1.0: `make signoff` from a clean checkout with `build/` empty at
   957a626 (3 h 46 min; every step passed but the own checks, on
   `boundary-timing`), and both levels' `--release` runs on its layouts:
@@ -123,52 +133,40 @@ only).
 
 ### Open
 
-- `check-boundary-timing` fails its 3 ps tolerance (release 1.0: views up
-  to 7.6 ps optimistic on slice-output hold and 20.4 ps on setup at func
-  SS, 46.1 ps on the neighbour buses, 44 rows over the tolerance). Flat
-  timing of both levels is the reference, and it passes. Probes with sta
-  on the seventh pass's databases (func SS; release 1.0's are the same)
-  found two causes:
-  1. The slice's clock path. Flat timing gives the stretch from a slice's
-     clock pin through its tree, the flop and its output inverter 193.0 ps
-     early and 225.5 ps late (`u_slice1/grad_out[112]`); the view's arc is
-     one table (210.0 ps), which the top derates by 5% to 199.5 and
-     220.5 ps. The flat early and late delays part by more than the
-     derates because the two edges also differ in slew all down the tree
-     (98.4 and 104.4 ps at the top's clock mux). This is the floor of every
-     output's difference: each of the 1,792 `to_spine_e6` pins is 4.1 to
-     7.6 ps optimistic on hold at SS.
-  2. Outputs whose driver sits far from its pin. The slice's SPEF has nine
-     output nets with more than 1 kOhm between driver and pin
-     (`eb_depth[0..4]`, `eb_ready`, `nbr_out[2]`, `nbr_out[4]`,
-     `dec_out[7]`; up to 2.4 kOhm and 12.8 fF; read by a probe script
-     that the project does not keep). The view folds that wire
-     into its arc and its pin's load, not into a resistance in series with
-     the top's net, so the top's first buffer sees a sharper edge than flat
-     timing gives it (at `u_slice3/eb_depth[2]`: 107 ps against 183 ps of
-     input slew, and the endpoint's arrival 20.4 ps earlier). These pins, with `grad_out[151]`
-     (965 Ohm), hold the largest setup rows of `to_other`, `to_gather`,
-     `to_spine_e6` and `neighbour`.
-  The fixes change the layouts that the release run reproduces, so they
-  wait for the next build: buffers beside the slice's output pins, so
-  that a view's arc ends at a driver next to its pin, and a derate on the
-  views' arcs in the top's constraints as wide as the slice's own early
-  and late spread. The scan pins' rows (up to 135.8 ps) were not analysed.
-- The shift-mode hold at `fec_freeze` is met by 3.7 ps only: the same
-  buffers carry the path's functional setup at SS, and each of the ECO
-  stage's two sessions times one mode.
-- Hold buffers: 3,834 in release 1.0 (3,188 in its first build). The route
-  stage of the sixth pass added 1,409 (682 before), 1,010 of them between
-  the slices' outputs and the E6 pair registers, because the free group's
-  tree came out about 7 ps later at global route; the cause of that is not
-  known. The same registers set the `clk_dsp` skew (92.5 ps of 100).
-- The ECO stage routes over the whole die in most sessions (451 and 81
-  nets in release 1.0).
+- Release 1.1: the flow changes listed under Status need one `make
+  signoff` from a clean checkout at the pinned thread counts, both
+  `--release` runs and their record. Until then `signoff/pending` lists
+  release 1.0's failing own checks (`boundary-timing`, and
+  `clock-spread`, which release 1.0's slice fails since the check came
+  later) with their figures.
+- The top was rebuilt from these changes only to detailed routing, in a
+  trial whose figures are under Status; its finish and ECO stages, its
+  sign-off and the own checks on a finished top are not yet run. The
+  trial met one global-route overflow at the E6 column 2 delay line, which
+  the tree stage now spreads (commit of the chain spreading), and its
+  detailed route was run past the route stage's stop on that overflow.
+- The slice with port buffers signs off with +3.8 ps of setup at SS (an
+  input behind its port buffer, `tap_in[105]`), against +11.5 ps in
+  release 1.0.
+- The shift-mode hold at `fec_freeze` is met by 3.7 ps only in release
+  1.0: the path's seven hold buffers carry its functional setup at SS as
+  well, and a delay added for shift hold costs about 2.5 times as much
+  setup (`runs/eco_route.rst`). The ECO stage's sessions each time one
+  mode; a check of the other mode after each route was tried but can only
+  report.
+- The ECO stage routes over the whole die. Routing windows around the
+  changed nets cover 68% to 82% of the die, because one mode's hold
+  buffers sit all over it, and a second router run in a session crashed
+  (`runs/eco_route.rst`).
 - Mutants: the top's survivors and two of the slice's are proved to change
   no output (`make mutant-proofs`), the slice's two under the sequencer's
   and converter's rules. The slice's mutant that keeps the arm flag set
   during a trim move (number 92) is neither caught nor proved
   (`runs/mutant_tests.rst`).
+- The top's scan shift bench has not been run on the new chain order
+  (E6 columns in runs of their own, leaf order), and the top's hand-off
+  Liberty is checked against flat timing only at the constraints' BUFx4
+  drivers and 4 fF loads.
 - The sign-off charges each SRAM its Liberty power plus the 3 mW of the
   locked limits (5.5 to 6.8 mW) rather than 3 mW; the grid passes with the
   larger figure.
