@@ -48,7 +48,20 @@ that measured it:
 - The surviving mutants have kept proofs (`make mutant-proofs`) and the
   bench catches six more of the slice's (`runs/mutant_tests.rst`).
 
-TOP_TRIAL_PLACEHOLDER
+A trial of the top with all of these, built to detailed routing but not
+through its finish and ECO stages (`runs/top_trial_1_1.rst`), carried 944
+hold buffers before the ECO stage (3,604 in release 1.0 at that point,
+none now between the slices and the E6 pair registers), `clk_dsp` skew
+across both levels of 53.8 ps at SS (92.5) with 506.6 ps insertion, and
+regional gates at 224.6 ps, 3.3 ps apart. Its boundary check failed on
+two rows only, the shift-mode hold after `u_slice1/scan_out[0]` (8.8 ps
+optimistic at FF with 265 ps of slack). The trial's route stage stopped on
+one global-route overflow beside the E6 column 2 delay chain. The tree
+stage now spreads every balance chain, which cleared it in a rerun to
+global route at the cost of about 460 more hold buffers (1,402 before the
+ECO stage). Its flat timing before the finish and ECO stages read
+-5.9 ps of setup at SS and -0.2 ps of hold at FF, which those stages
+repair in the full flow.
 
 Every database and netlist of the run that was compared came out
 byte-identical to the seventh pass's (`runs/top_signoff_7.rst`), which had
@@ -142,9 +155,15 @@ only).
 - The top was rebuilt from these changes only to detailed routing, in a
   trial whose figures are under Status; its finish and ECO stages, its
   sign-off and the own checks on a finished top are not yet run. The
-  trial met one global-route overflow at the E6 column 2 delay line, which
-  the tree stage now spreads (commit of the chain spreading), and its
-  detailed route was run past the route stage's stop on that overflow.
+  trial met one global-route overflow at the E6 column 2 delay chain, and
+  its detailed route was run past the route stage's stop on that overflow
+  by a script. The spread chains that the flow now uses were tried to
+  global route only, and the overflow there depends on small changes of
+  placement: spreading only the E6 columns' chains left two markers of
+  one track each at the same spot.
+- The trial's boundary check fails on the shift-mode hold after
+  `u_slice1/scan_out[0]` (views 8.1 ps and 8.8 ps above flat at SS and
+  FF); the cause is not analysed.
 - The slice with port buffers signs off with +3.8 ps of setup at SS (an
   input behind its port buffer, `tap_in[105]`), against +11.5 ps in
   release 1.0.
