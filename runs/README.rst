@@ -342,3 +342,12 @@ is the placed cell area with taps, without macros.
      - 0
      - 0 (router)
      - not read
+   * - `top_trial_1_1 <top_trial_1_1.rst>`_
+     - top, 2
+     - detailed route with every change since release 1.0 (route stage's stop on one overflow passed by a script); finish and ECO not run
+     - -5.9 (flat, routed)
+     - -28.1
+     - -0.2 (flat, FF)
+     - 1 marker at global route
+     - 0 (router)
+     - not read
