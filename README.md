@@ -24,6 +24,12 @@ the `--record` runs of `make signoff` (27 and 29). `make signoff` itself
 ends with its `checks` step failed, on the own check `boundary-timing`
 alone, which `signoff/pending` lists with its figures.
 
+Every database and netlist of that run that was compared came out
+byte-identical to the seventh pass's (`runs/top_signoff_7.rst`), which had
+been built in steps: the sixth pass fixed the clock-path slew that failed
+the first build of release 1.0 (`runs/release_1_0_rc1.rst`, commit
+e73a5d4), and the seventh the shift-mode hold at `fec_freeze`.
+
 The flow at the head of `main` has changed since 957a626 and has not yet
 been built in full by `make signoff`, so release 1.0 stays the signed-off
 state and its commit stays buildable. The changes, each with the trial
@@ -59,15 +65,9 @@ optimistic at FF with 265 ps of slack). The trial's route stage stopped on
 one global-route overflow beside the E6 column 2 delay chain. The tree
 stage now spreads every balance chain, which cleared it in a rerun to
 global route at the cost of about 460 more hold buffers (1,402 before the
-ECO stage). Its flat timing before the finish and ECO stages read
--5.9 ps of setup at SS and -0.2 ps of hold at FF, which those stages
-repair in the full flow.
-
-Every database and netlist of the run that was compared came out
-byte-identical to the seventh pass's (`runs/top_signoff_7.rst`), which had
-been built in steps: the sixth pass fixed the clock-path slew that failed
-the first build of release 1.0 (`runs/release_1_0_rc1.rst`, commit
-e73a5d4), and the seventh the shift-mode hold at `fec_freeze`.
+ECO stage). Its flat timing read -5.9 ps of setup at SS and -0.2 ps of
+hold at FF before the finish stage's threshold swaps and the ECO stage's
+hold repair, which were not run on it.
 
 The figures in the table come from release 1.0: sign-off's from its
 `--release` runs, and those of the own checks from `make signoff`'s
