@@ -169,10 +169,27 @@ the slice-output rows that failed in release 1.0:
          scan hold at shift FF: views 8.8 ps above flat at u_slice1/scan_out[0] (at most 3)
 
 With release 1.0's top and the same slice the row read -1.7 and +1.6 ps
-(``slice_ports``). In this top the pin's net has 0.38 fF of wire to a
-BUFx3 beside it, while the view's tables start at 0.72 or 1.44 fF. Whether
-the view is read below its tables there, or the shift-mode clock edge at
-the slice's pin is the cause, was not analysed.
+(``slice_ports``). A probe with the check's session set-up (shift FF,
+``report_checks -path_delay min`` to the pin's only endpoint) shows that
+the pin drives the top's output port ``scan_out[2]`` through three
+buffers, and that the slice's side is not the cause:
+
+.. code-block:: text
+
+                                 views     flat
+   arrival at u_slice1/scan_out[0]   360.01    365.06 ps
+   arrival at scan_out[2]            445.88    451.05 ps
+   required time (hold)              296.15    310.16 ps
+   slack                             149.72    140.89 ps
+
+The view's early arc is 5 ps pessimistic. The required time differs by
+14 ps because the top's shift-mode port budgets count from
+``at_mean_arrival scan_clk``, the mean over the registers that a session
+sees: the top's alone with the views, and the slices' as well flat, whose
+``scan_clk`` arrives later. The row is therefore the port reference moving
+between the two sessions, as the ``clk_adc`` chains' func-mode rows were in
+release 1.0. Counting the shift-mode outputs from ``scan_clk`` at the port,
+or leaving port-referenced paths out of the comparison, was not tried.
 
 .. image:: top_trial_1_1.png
 

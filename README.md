@@ -61,7 +61,8 @@ none now between the slices and the E6 pair registers), `clk_dsp` skew
 across both levels of 53.8 ps at SS (92.5) with 506.6 ps insertion, and
 regional gates at 224.6 ps, 3.3 ps apart. Its boundary check failed on
 two rows only, the shift-mode hold after `u_slice1/scan_out[0]` (8.8 ps
-optimistic at FF with 265 ps of slack). The trial's route stage stopped on
+at FF), where the top's port budget counts from a reference that differs
+between the views and flat sessions (see Open). The trial's route stage stopped on
 one global-route overflow beside the E6 column 2 delay chain. The tree
 stage now spreads every balance chain, which cleared it in a rerun to
 global route at the cost of about 460 more hold buffers (1,402 before the
@@ -163,7 +164,11 @@ only).
   one track each at the same spot.
 - The trial's boundary check fails on the shift-mode hold after
   `u_slice1/scan_out[0]` (views 8.1 ps and 8.8 ps above flat at SS and
-  FF); the cause is not analysed.
+  FF). The path ends at the top's output `scan_out[2]`, and the difference
+  is its required time: the top's shift-mode port budgets count from the
+  mean `scan_clk` arrival at the registers that a session sees, which
+  takes in the slices' flops only flat (296.2 against 310.2 ps at FF). The
+  slice's arc itself is 5 ps pessimistic there. A fix is not yet made.
 - The slice with port buffers signs off with +3.8 ps of setup at SS (an
   input behind its port buffer, `tap_in[105]`), against +11.5 ps in
   release 1.0.
