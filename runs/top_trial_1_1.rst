@@ -151,7 +151,7 @@ Boundary check
 The boundary check failed on two rows of 48, both the shift-mode hold into
 the top's scan flop after ``u_slice1/scan_out[0]``, where the views are
 8.1 ps (SS) and 8.8 ps (FF) above flat timing. The path has 265 ps of
-hold slack. Every other row is within 3 ps or pessimistic, among them all
+hold slack at SS and 141 ps at FF. Every other row is within 3 ps or pessimistic, among them all
 the slice-output rows that failed in release 1.0:
 
 .. code-block:: text
