@@ -79,9 +79,9 @@ arrival against the arc (commit efed640; pair 0.895 and 1.110):
    * - cells (final)
      - 30,414
      - 30,284
-   * - utilization at route
-     - 56.9%
-     - 56.6%
+   * - utilization (``check-utilization`` on the final database)
+     - 56.94%
+     - 56.61%
    * - SLVT share
      - 15.4%
      - 15.5%
