@@ -202,7 +202,7 @@ only).
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench and the SRAM model |
 | `model/` | the bit-exact reference model in Python and the case generator |
-| `tests/` | model tests, generated cases (`tests/cases/`), scan shift benches, four-state run |
+| `tests/` | model tests, generated cases (`tests/cases/`), scan shift benches, four-state run, mutant proofs (`tests/mutants/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the make files of each back end and the own checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
