@@ -1089,7 +1089,15 @@ if each check fails for that reason.
 Flat timing reads both netlists, links the top and reads the top's SPEF once
 and the slice's SPEF once for each of ``u_slice0`` to ``u_slice7``. Each mode
 and corner is a session of OpenSTA on its own. The top's SDC of the mode is
-read as it stands. The slice's exceptions are applied to every copy, with the
+read as it stands, with the clock arcs into the slices switched off while it
+is read and on again after it. The SDC places its port budgets with
+``at_mean_arrival``, at the register nearest the mean arrival of the
+registers that a session sees; sign-off and the flow time the top with the
+slices as blocks, which that leaves out, so their budgets count from a top
+register. Flat, the mean took in the slices' flops as well, and the
+shift-mode budgets counted from a slice flop, 14 ps later at FF. A session
+whose reference lies in a slice stops, and the boundary check's sessions,
+with views and flat, do the same and name their references. The slice's exceptions are applied to every copy, with the
 copy's instance in front of each cell and pin, and with the converter clock of
 its group (``clk_adc0`` to ``clk_adc7``) in place of ``clk_adc``. In shift
 mode both slice clocks are ``scan_clk``. The slice's clocks, port delays,

@@ -287,12 +287,14 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 	  LIBERTY=$(call port_liberty,$(run)) EARLY_LIBERTY=$(call port_liberty,$(run)) \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit flow/handoff/ports.tcl \
 	  > $(SELFTEST)/handoff_ports_late/$(run).log 2>&1;) true
-	@for case in boundary_class boundary_session boundary_optimistic; do \
+	@for case in boundary_class boundary_session boundary_optimistic boundary_reference; do \
 	  mkdir -p $(SELFTEST)/$$case; \
 	  cp $(addprefix $(BOUNDARY)/,$(addsuffix .txt,$(BOUNDARY_RUNS))) $(SELFTEST)/$$case/ 2>/dev/null; \
 	done; true
 	@sed -i 's/^\(pin [^ ]* [a-z]*\) to_gather /\1 to_other /' $(SELFTEST)/boundary_class/views_func_FF.txt
 	@rm -f $(SELFTEST)/boundary_session/flat_shift_SS.txt
+	@sed -i 's|^reference scan_clk .*|reference scan_clk u_slice0/u_fir.product[1][284]$$_DFF_P_/CLK|' \
+	  $(SELFTEST)/boundary_reference/flat_shift_FF.txt
 	@awk '$$1 == "pin" && $$4 == "to_spine_e6" && !done {$$7 += 100000; done = 1} {print}' \
 	  $(BOUNDARY)/views_func_SS.txt > $(SELFTEST)/boundary_optimistic/views_func_SS.txt
 	@for case in damaged truncated slow_adc no_session unparsed no_section no_enable untimed_enable shift_open; do \
@@ -394,6 +396,8 @@ checks-selftest: flat-sessions-tried floorplan-logs-tried boundary-sessions-trie
 	  HANDOFF_PORTS_DATA=$(SELFTEST)/handoff_ports_session; \
 	expect handoff_ports_late handoff-ports 'fec hold at SS: Liberty [0-9.]* ps above flat' \
 	  HANDOFF_PORTS_DATA=$(SELFTEST)/handoff_ports_late; \
+	expect boundary_reference boundary-timing 'flat shift FF: port budget reference u_slice0/.* lies in a slice' \
+	  BOUNDARY_DATA=$(SELFTEST)/boundary_reference; \
 	expect boundary_optimistic boundary-timing 'to_spine_e6 hold at func SS: views [0-9.]* ps above flat' \
 	  BOUNDARY_DATA=$(SELFTEST)/boundary_optimistic BOUNDARY_TOLERANCE_PS=1000; \
 	expect spread_narrow clock-spread "ss: spread early [0-9.]* at .* is below the top's 0.950" \

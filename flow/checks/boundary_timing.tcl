@@ -51,9 +51,7 @@ if {$kind eq "views"} {
 # TOP CONSTRAINTS
 # The port loads that the SDC sets after the SPEF are timed right only once the top's SPEF is read again.
 set clock_tree_built 1
-foreach sdc $::env(TOP_SDC) {
-  read_sdc $sdc
-}
+set references [read_top_constraints $slices $::env(TOP_SDC)]
 read_spef $::env(TOP_SPEF)
 if {$kind eq "flat"} {
   read_spef $out.boundary.spef
@@ -193,6 +191,9 @@ set data [open $out.txt w]
 puts $data "session $kind $mode $corner slice_exceptions $exceptions"
 foreach name $input_names {
   puts $data "input [string tolower $name] [file normalize $::env($name)]"
+}
+foreach {clock pin} $references {
+  puts $data "reference $clock $pin"
 }
 puts $data "parasitics unannotated $unannotated partial $partial stitched [llength $joined]"
 puts $data [format "slack setup %.2f hold %.2f" [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -107,3 +107,53 @@ proc apply_slice_exceptions {slices mode commands} {
   set ::scope::instance ""
   return $count
 }
+
+# PORT BUDGET REFERENCES
+# The top's SDC places its port budgets with at_mean_arrival, which ranks the registers that the session sees.
+# Sign-off and the flow time the top with the slices as blocks, which at_mean_arrival leaves out, so their
+# references are top registers (u_control.snapshot_write at shift FF in release 1.0's sign-off). A flat session sees
+# the slices' flops as well, and at_mean_arrival then took u_slice0/u_fir.product[1][284] for scan_clk; a views
+# session would count each slice model's clock pin. So that every session counts its port budgets from the
+# register that sign-off takes, the clock arcs into the slices are switched off while the SDC is read and switched
+# on again after it. The reference pins stay; their arrivals are timed with the slices' clocks on.
+proc slice_clock_entries {slices} {
+  set entries {}
+  foreach slice $slices {
+    foreach pin [get_pins -quiet $slice/clk_*] {
+      if {![get_property $pin is_hierarchical]} {
+        lappend entries $pin
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]]] {
+        if {[string match $slice/* [get_full_name $load]] && ![get_property $load is_hierarchical] \
+          && [get_property $load direction] eq "input"} {
+          lappend entries $load
+        }
+      }
+    }
+  }
+  if {[llength $entries] < [llength $slices]} {
+    error "slice_clock_entries: [llength $entries] clock entries for [llength $slices] slices"
+  }
+  return $entries
+}
+
+proc read_top_constraints {slices files} {
+  set entries [slice_clock_entries $slices]
+  set_disable_timing $entries
+  foreach sdc $files {
+    read_sdc $sdc
+  }
+  unset_disable_timing $entries
+  set references {}
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set pin [sta::get_full_name $::clock_arrival::chosen($key)]
+    foreach slice $slices {
+      if {[string match $slice/* $pin]} {
+        error "read_top_constraints: port budget reference $pin lies in $slice"
+      }
+    }
+    lappend references [lindex [split $key ,] 0] $pin
+  }
+  return $references
+}

@@ -33,9 +33,8 @@ set joined [write_boundary_spef $::env(TOP_SPEF) $::env(SLICE_SPEF) $slices $out
 # The port loads that the SDC sets after the SPEF are timed right only once the top's SPEF is read again. The
 # boundary nets come last, so that the top's halves do not replace them.
 set clock_tree_built 1
-foreach sdc $::env(TOP_SDC) {
-  read_sdc $sdc
-}
+set references [read_top_constraints $slices $::env(TOP_SDC)]
+puts "port budget references: $references"
 read_spef $::env(TOP_SPEF)
 read_spef $out.boundary.spef
 set unannotated [check_boundary_annotation $slices $joined]

@@ -584,7 +584,7 @@ BOUNDARY_CLASSES = {
     "neighbour": "slice to slice (nbr_out to nbr_in)",
     "scan": "scan hops into and out of slices",
 }
-BOUNDARY_KINDS = {"session": 6, "input": 3, "parasitics": 7, "slack": 5, "pin": 7, "pins": 2}
+BOUNDARY_KINDS = {"session": 6, "input": 3, "reference": 3, "parasitics": 7, "slack": 5, "pin": 7, "pins": 2}
 
 
 def boundary_value(text):
@@ -597,7 +597,7 @@ def read_boundary(path, kind, mode, corner):
     lines = path.read_text().splitlines()
     if not lines or lines[-1] != "end":
         raise CannotRun(f"{path} does not end with its 'end' line")
-    data = {"path": path, "pins": {}, "inputs": {}}
+    data = {"path": path, "pins": {}, "inputs": {}, "references": {}}
     for number, line in enumerate(lines[:-1], 1):
         words = line.split()
         key = words[0] if words else ""
@@ -608,6 +608,8 @@ def read_boundary(path, kind, mode, corner):
                 data["session"] = tuple(words[1:4])
             elif key == "input":
                 data["inputs"][words[1]] = words[2]
+            elif key == "reference":
+                data["references"][words[1]] = words[2]
             elif key == "parasitics":
                 data["parasitics"] = {words[1]: int(words[2]), words[3]: int(words[4]), words[5]: int(words[6])}
             elif key == "pin":
@@ -633,6 +635,7 @@ def boundary_timing(arguments, report):
     summary = {}
     hold_margins = {}
     notes = []
+    references = []
     whole = []
     if not arguments.sessions or arguments.tolerance is None:
         raise CannotRun("no session or no tolerance was given")
@@ -645,6 +648,18 @@ def boundary_timing(arguments, report):
             missing = sorted(set(views["pins"]) ^ set(flat["pins"]))
             raise CannotRun(f"{stem.name}: the views and flat sessions list other slice pins ({missing[0]} and "
                             f"{len(missing) - 1} more)")
+        # Both sessions must count the top's port budgets from top registers, as sign-off does, or a row measures
+        # the constraints' reference and not the view. Registers near the mean can tie within a fraction of a ps,
+        # so the two sessions may name different ones; the rows show any difference that this makes.
+        for data, label in ((views, "views"), (flat, "flat")):
+            if not data["references"]:
+                raise CannotRun(f"{data['path']} names no port budget reference")
+            inside = [pin for pin in data["references"].values() if pin.startswith("u_slice")]
+            report.judge(not inside, f"{label} {mode} {corner}: port budget reference {', '.join(inside)} lies "
+                         f"in a slice, where sign-off takes none")
+        references.append(f"  {mode} {corner}: views "
+                     f"{' '.join(f'{k} {v}' for k, v in sorted(views['references'].items()))}; flat "
+                     f"{' '.join(f'{k} {v}' for k, v in sorted(flat['references'].items()))}")
         for data in (views, flat):
             if data["parasitics"]["partial"] != 0:
                 raise CannotRun(f"{data['path']}: {data['parasitics']['partial']} drivers are partly annotated")
@@ -718,6 +733,7 @@ def boundary_timing(arguments, report):
     for name, label in BOUNDARY_CLASSES.items():
         report.add(f"  {name:12} {label}")
     report.add("", "Parasitics:", *notes, "")
+    report.add("Port budget references (the registers that the top's port delays count from):", *references, "")
 
 
 # SHIFT-MODE D INPUTS
