@@ -2,19 +2,19 @@ name,figure,value
 srx_slice,bench_fec_symbols_per_cycle,16
 srx_slice,bench_steady_end_ns,4795.5
 srx_slice,bench_steady_start_ns,2750.4
-srx_slice,cell_area_um2,3962.13
+srx_slice,cell_area_um2,3939.34
 srx_slice,core_area_um2,7014.73
 srx_slice,die_area_um2,7394.62
 srx_slice,excepted_endpoints,122
 srx_slice,exceptions,17
-srx_slice,hold_slack_ns,0.01295
+srx_slice,hold_slack_ns,0.010712
 srx_slice,max_delays_ns,0.888
 srx_slice,period_ns,0.888
-srx_slice,power_mw,9.86922
-srx_slice,setup_slack_ns,0.011504
+srx_slice,power_mw,9.95415
+srx_slice,setup_slack_ns,0.003785
 srx_slice,synth_cells,28082
 srx_slice,timed_endpoints,10938
-srx_slice,wire_length_um,133322
+srx_slice,wire_length_um,130370
 srx_top,bench_fec_symbols_per_cycle,16
 srx_top,bench_steady_end_ns,4795.5
 srx_top,bench_steady_start_ns,2750.4
