@@ -125,7 +125,9 @@ read_lines [constraint_lines {^\s*set_driving_cell}] $sdc_folder/drivers.sdc
 read_spef $::env(TOP_SPEF)
 read_spef $out/flat_$suffix.boundary.spef
 set driven_times [flat_times]
-read_lines [constraint_lines {^\s*set_timing_derate}] $sdc_folder/derates.sdc
+# Only the constraints' top-level derates: the slice views' derates stand in a loop over the views' cells, which a
+# flat session does not hold, and its lines alone do not read.
+read_lines [constraint_lines {^set_timing_derate}] $sdc_folder/derates.sdc
 set derated_times [flat_times]
 puts "flat port times: three settings in [expr {[clock seconds] - $start}] s"
 
