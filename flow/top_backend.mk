@@ -155,8 +155,11 @@ TOP_HANDOFF_DIR ?= $(T)/handoff
 TOP_HANDOFF_SESSIONS ?= $(T)/handoff_sessions
 TOP_HANDOFF_FINAL ?= $(T)/final
 TOP_HANDOFF_VIEWS ?= $(TV)
+# The hand-off resolves the constraints at SS, TT and FF with the slice view of each corner, while the stages read
+# only the SS and FF views: the TT view is named here, so that it is in place before the TT sessions.
+TOP_HANDOFF_SLICE_VIEW_FILES ?= $(sort $(TOP_SLICE_VIEW_FILES) $(TOP_SLICE_VIEW_DIR)/srx_slice_TT.lib)
 include flow/handoff/handoff.mk
-$(eval $(call handoff,srx_top,$(TOP_HANDOFF_DIR),$(TOP_HANDOFF_SESSIONS),$(TOP_HANDOFF_FINAL),$(TOP_HANDOFF_VIEWS),DESIGN=srx_top SLICE_VIEWS=$(TOP_SLICE_VIEW_DIR),$(TOP_SLICE_VIEW_FILES),$(TOP_EARLY_LIBERTY_NAMES)))
+$(eval $(call handoff,srx_top,$(TOP_HANDOFF_DIR),$(TOP_HANDOFF_SESSIONS),$(TOP_HANDOFF_FINAL),$(TOP_HANDOFF_VIEWS),DESIGN=srx_top SLICE_VIEWS=$(TOP_SLICE_VIEW_DIR),$(TOP_HANDOFF_SLICE_VIEW_FILES),$(TOP_EARLY_LIBERTY_NAMES)))
 TOP_HANDOFF := $(TOP_HANDOFF_DIR)/readme.txt
 
 # STAGES
