@@ -18,16 +18,16 @@ srx_slice,wire_length_um,130370
 srx_top,bench_fec_symbols_per_cycle,16
 srx_top,bench_steady_end_ns,4795.5
 srx_top,bench_steady_start_ns,2750.4
-srx_top,cell_area_um2,5799.08
+srx_top,cell_area_um2,5632.71
 srx_top,core_area_um2,92701.9
 srx_top,die_area_um2,94124.4
-srx_top,excepted_endpoints,922
-srx_top,exceptions,22
-srx_top,hold_slack_ns,0.003653
+srx_top,excepted_endpoints,1380
+srx_top,exceptions,23
+srx_top,hold_slack_ns,0.004988
 srx_top,max_delays_ns,5.332
 srx_top,period_ns,0.888
-srx_top,power_mw,121.931
-srx_top,setup_slack_ns,0.01021
+srx_top,power_mw,122.526
+srx_top,setup_slack_ns,0.009931
 srx_top,synth_cells,33318
 srx_top,timed_endpoints,27642
-srx_top,wire_length_um,534545
+srx_top,wire_length_um,504465
