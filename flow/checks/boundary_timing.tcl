@@ -174,15 +174,30 @@ proc outside_loads {pin} {
   return $loads
 }
 
+# Views sessions take the worst slack of the paths through the view's pin, each path with its own clock
+# reconvergence credit. The pin's slack property is a vertex slack, and at a view's output it can be the better:
+# at u_slice1/eb_error it read 429.2 ps at func SS where the worst path through the pin has 404.1 ps (release 1.1),
+# which made the view look 14 ps optimistic against flat timing (415.0 ps). Flat sessions keep the vertex slacks of
+# the pins beyond the slice's pin (415.0 ps there as well): a path search through each of them took about 50 times as
+# long as in a views session.
 proc worst_slack {pins side} {
   set worst INF
-  foreach pin $pins {
-    set value [get_property $pin slack_$side]
-    if {$value ne "INF" && ($worst eq "INF" || $value < $worst)} {
-      set worst [format %.2f $value]
+  if {$::kind eq "views"} {
+    foreach path_end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      set value [get_property $path_end slack]
+      if {$value ne "INF" && ($worst eq "INF" || $value < $worst)} {
+        set worst $value
+      }
+    }
+  } else {
+    foreach pin $pins {
+      set value [get_property $pin slack_$side]
+      if {$value ne "INF" && ($worst eq "INF" || $value < $worst)} {
+        set worst $value
+      }
     }
   }
-  return $worst
+  return [expr {$worst eq "INF" ? "INF" : [format %.2f $worst]}]
 }
 
 # RESULTS
@@ -214,7 +229,12 @@ foreach slice $slices {
       set class -
       set pins [expr {$direction eq "input" ? [inside_loads $pin] : [outside_loads $pin]}]
     }
-    puts $data "pin $name $direction $class [llength $pins] [worst_slack $pins max] [worst_slack $pins min]"
+    # The clock pins are not judged, and a path search through them would visit every path that a slice launches.
+    if {[port_of $pin] in {clk_dsp clk_adc}} {
+      puts $data "pin $name $direction $class [llength $pins] INF INF"
+    } else {
+      puts $data "pin $name $direction $class [llength $pins] [worst_slack $pins max] [worst_slack $pins min]"
+    }
     incr count
   }
 }
