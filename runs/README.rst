@@ -351,3 +351,12 @@ is the placed cell area with taps, without macros.
      - 1 marker at global route
      - 0 (router)
      - not read
+   * - `release_1_1 <release_1_1.rst>`_
+     - both, 2
+     - release 1.1: make signoff from a clean checkout, last run at 269576f (checks failed on boundary-timing, one row from the check's reading; the check at 574696d passes on these layouts); slice and top --release SIGNOFF PASS; 1,454 top hold buffers, clk_dsp skew 61.1 ps (SS)
+     - +3.8 (slice), +9.9 (top; flat +9.9), func SS
+     - 0
+     - +10.7 (slice), +5.0 (top, FF); flat across levels +5.0 (FF)
+     - 0
+     - 0 in sign-off's routing and deck checks at both levels
+     - 3,939.3 (slice), 5,632.7 (top), sign-off
