@@ -7,8 +7,11 @@ slices (``srx_slice``), four two-port SRAMs and the logic they share. It has
 one supply, four clocks and two resets. The ports and registers are specified
 in Mansfield-SRX interface, and the design in Mansfield-SRX specification.
 
-Figures of the final layout come from release 1.0 (runs/release_1_0.rst),
-measured flat on both levels' final netlists and SPEF.
+Figures of the final layout in these notes come from release 1.0
+(runs/release_1_0.rst), measured flat on both levels' final netlists and
+SPEF; they have not been brought up to release 1.1, whose figures are in
+runs/release_1_1.rst and Mansfield-SRX release 1.1. The outline, pins and
+ports did not change.
 
 Outline and pins
 ----------------
