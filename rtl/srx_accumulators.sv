@@ -98,8 +98,9 @@ module srx_accumulators
     end
   end
 
+  // Compared in int: at TAPS 4 the count, 64, does not fit the index's six bits.
   always_comb begin
-    if (snap_spine_index < INDEX_BITS'(TAP_COUNT)) begin
+    if (int'(snap_spine_index) < TAP_COUNT) begin
       snap_selected = acc[snap_spine_index];
     end else begin
       snap_selected = '0;

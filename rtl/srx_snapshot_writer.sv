@@ -51,7 +51,9 @@ module srx_snapshot_writer
       requesting <= 1'b1;
       collecting <= 1'b1;
       next_index <= '0;
-      fill_word <= 4'(WORDS);
+      // The zero fill writes words WORDS to 15 and ends when fill_word wraps to 0. At TAPS 4 the
+      // accumulators fill all 16 words, so it starts at 0 and writes none.
+      fill_word <= 4'(WORDS % 16);
     end else if (busy) begin
       // REQUESTS
       if (requesting) begin
