@@ -2975,6 +2975,42 @@ module srx_tb;
     check(irq === 1'b0, "irq high after clearing eb_error");
   endtask
 
+  // SNAPSHOTS
+  // Every accumulator gets a value of its own through a LOAD in IDLE, accumulator i = 257 i + 1, with random
+  // words in the preset slot beyond the accumulators. Snapshots into two slots must each read back every
+  // accumulator in its place and zeros beyond them. The complement, loaded from another slot and taken into
+  // the first snapshot slot again, must replace it, and every other slot must keep what it held. At TAPS 4
+  // the accumulators fill the whole slot.
+  task automatic check_snapshot_values(string what);
+    int bad;
+    bad = 0;
+    /*verilator unroll_disable*/ for (int i = 0; i < TAP_COUNT; i++) begin
+      if (snap_acc[i] != preset_acc[i]) begin
+        if (bad < 3) fail($sformatf("%s: accumulator %0d reads %04h, expected %04h", what, i, snap_acc[i], preset_acc[i]));
+        bad++;
+      end
+    end
+    if (bad > 3) fail($sformatf("%s: %0d of %0d accumulators wrong", what, bad, TAP_COUNT));
+    check_snapshot_zero_tail(what);
+  endtask
+
+  task automatic run_snapshots();
+    image_snapshot_window();
+    /*verilator unroll_disable*/ for (int i = 0; i < TAP_COUNT; i++) preset_acc[i] = 16'(257 * i + 1);
+    write_preset(0, 1'b1);
+    load_preset(0);
+    take_snapshot(1);
+    check_snapshot_values("SNAPSHOT 1 after LOAD 0");
+    take_snapshot(6);
+    check_snapshot_values("SNAPSHOT 6 after LOAD 0");
+    /*verilator unroll_disable*/ for (int i = 0; i < TAP_COUNT; i++) preset_acc[i] = ~16'(257 * i + 1);
+    write_preset(5, 1'b1);
+    load_preset(5);
+    take_snapshot(1);
+    check_snapshot_values("SNAPSHOT 1 after LOAD 5");
+    check_snapshot_window("snapshots");
+  endtask
+
   // RUNS
   function automatic int watchdog_for(string name);
     case (name)
@@ -2989,8 +3025,8 @@ module srx_tb;
   // run's inlined tasks in a separate function.
   bit run_go = 1'b0;
   int runs_done = 0;
-  string run_names [12] = '{"regs", "workload", "train_converge", "dd_track", "cross_term", "freeze", "loop",
-                            "resets", "eb_phases", "lane_skew", "offset_search", "busy_windows"};
+  string run_names [13] = '{"regs", "workload", "train_converge", "dd_track", "cross_term", "freeze", "loop",
+                            "resets", "eb_phases", "lane_skew", "offset_search", "busy_windows", "snapshots"};
 
   `define SRX_RUN(NAME, BODY) \
     initial begin \
@@ -3014,6 +3050,7 @@ module srx_tb;
   `SRX_RUN("lane_skew", run_lane_skew())
   `SRX_RUN("offset_search", run_offset_search())
   `SRX_RUN("busy_windows", run_busy_windows())
+  `SRX_RUN("snapshots", run_snapshots())
 
   task automatic run_selected();
     bit known;

@@ -181,8 +181,10 @@ make checks-selftest        # each own check on a bad input, where it must fail
 make reports-record         # copies the clock and gate-enable reports into runs/reports/
 make top-scan-sim           # shift through all 18 chains of both levels' final netlists
 make mutant-proofs -j3      # equivalence proofs of the surviving mutants (about 7 minutes)
-bash .ci/run                # the test command: model tests, bench and mutants, four-state run, slice
-                            # flow through global placement, early sign-off, floorplan check
+make -f tests/taps/taps.mk taps-bench
+                            # the bench's snapshot run at TAPS 4 (TAPS=3 for 3), from a copy of srx_pkg
+bash .ci/run                # the test command: model tests, bench and mutants, four-state run, bench at
+                            # TAPS 4, slice flow through global placement, early sign-off, floorplan check
 ```
 
 Build products go to `build/`, which is never committed. The slice's back
