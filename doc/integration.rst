@@ -396,8 +396,12 @@ whose converter clock lies close to the ``clk_dsp`` edge can resolve one
 cycle early or late. The host removes the rest with ``EB_TRIM``.
 
 #. Write both training sequences, write a preset that equalizes the nominal
-   channel and LOAD it, set ``TRAIN_LEN`` to 0xFFFF so that the block keeps
-   training, and issue START.
+   channel and LOAD it, set ``TRAIN_LEN`` to 0xFFFF and issue START. Words
+   0 to 65,534 then train, for about 58 us after the release, and from word
+   65,535 on the block is decision-directed. Steps 2 to 4 must end within
+   that span, because the monitor sums of decision-directed words do not
+   show a wrong offset or lane. Otherwise the host issues STOP and a new
+   START and goes back to step 2.
 #. Find the training offset. Step ``TRAIN_OFFSET`` with UPDATE and keep the
    offset whose ``MON_ROW[0]`` and ``MON_ROW[1]`` are lowest after two
    complete windows (``MON_COUNT`` has advanced by two).

@@ -187,9 +187,9 @@ aligned or not mapped, it writes a read-only register or reads ``CMD``, it
 reads the training or preset windows or writes the snapshot window, or its
 window is busy. The ERROR response takes two cycles with ``hresp`` high in
 both and ``hreadyout`` low in the first, and a refused transfer changes
-nothing. The master may cancel or keep the transfer behind an ERROR. While
-``hresetn`` is low the port takes no transfer and drives ``hreadyout`` high
-and ``hresp`` low.
+nothing. The master may cancel or keep the transfer behind an ERROR. From
+the first ``clk_fab`` edge that samples ``hresetn`` low until its release,
+the port takes no transfer and drives ``hreadyout`` high and ``hresp`` low.
 
 Registers
 ---------
@@ -408,7 +408,8 @@ assertion in the crossing requires the answer within 24 ``clk_fab`` cycles.
        last update into snapshot slot p and zeroes the rest of the slot.
        While the sequencer runs, adaptation resumes at the third edge after
        the last word returns, and gradients that arrive during the hold are
-       dropped.
+       dropped. The command runs until the slot's last word, zeros
+       included, has been written.
      - ``STATUS[4]`` set
    * - 5
      - UPDATE

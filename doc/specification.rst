@@ -352,8 +352,11 @@ We fix the release and the commands as follows.
   ``train_len`` at word m_u, the first word it has not yet fetched. m_u is at
   most 8 words after the word on ``ref_in`` when the command reaches
   ``clk_dsp``. ``ref_in`` carries word m_u from edge U = P+5+m_u, and
-  ``xt_coef``, ``mu_shift`` and ``eb_trim`` change at edge U+1. The
-  acknowledge leaves after U+1.
+  ``xt_coef``, ``mu_shift`` and ``eb_trim`` change at edge U+1. The new
+  ``xt_coef`` applies to the errors of words m_u+1 on, and the new
+  ``mu_shift`` to the updates from edge U+3 on, the first of which is made
+  from word m_u-4. Each lane's samples come from its moved read pointer
+  from word m_u+9 on (m_u+10 at T = 4). The acknowledge leaves after U+1.
 * A command that reaches ``clk_dsp`` while an UPDATE is still being applied
   is refused. This happens only when ``hresetn`` abandoned the UPDATE's
   handshake.
@@ -388,17 +391,24 @@ from 0 to 7.
 
 * A preset slot p (0 to 7) holds 16 SRAM words at addresses 16p to 16p+15.
   Word w carries accumulators 4w to 4w+3 in bits [15:0], [31:16], [47:32] and
-  [63:48]. Words beyond 16T accumulators are ignored.
+  [63:48]. A LOAD reads only the 4T SRAM words 16p to 16p+4T-1, which hold
+  accumulators 0 to 16T-1, and issues 16T preset words, one for each
+  accumulator. The rest of the slot is never read.
 * LOAD p writes accumulator i with its preset value, one accumulator a cycle
   over a 16-bit path, in index order. Gradient updates are held during the
   load. The loader issues no word while freeze is set, and a word already
   issued is written even under freeze, so no word is lost.
 * SNAPSHOT p holds gradient updates, copies the 16T accumulators over a
-  16-bit path into slot p with the same layout, writes zero to the rest of
-  the slot's words, and resumes updates. The slot holds the accumulators as
-  they were after the last update before the hold, so it is the tap set of one
-  cycle. Gradients that arrive during the hold are dropped.
-* LOAD and SNAPSHOT are accepted in every state, one at a time.
+  16-bit path into slot p with the same layout, and writes zero to the rest
+  of the slot's words. Updates resume once the last accumulator has been
+  read, so they can overlap the writes of zeros. The slot holds the
+  accumulators as they were after the last update before the hold, so it is
+  the tap set of one cycle. Gradients that arrive during the hold are
+  dropped.
+* LOAD and SNAPSHOT are accepted in every state, one at a time. A SNAPSHOT
+  runs until the last word of its slot, zeros included, has been written, so
+  after a SNAPSHOT taken at edge C they are accepted again from edge
+  C + 12T + 24 (C + 48 at T = 2).
 
 Freeze
 ------
@@ -459,9 +469,14 @@ settings.
 
 * The monitor adds a cycle only when ``err_out`` holds a word, from word 0
   (one cycle after ``word_valid``) until STOP, so a window counts words.
+  For a STOP taken at edge C, the last word counted is the one on
+  ``fec_data`` from edge C+1, which is also the last word whose gradient can
+  update the accumulators (at C+1). The last word delivered, on ``fec_data``
+  from C+2, is not counted.
 * START clears the sums and starts a window. After an UPDATE the same
   happens 16 cycles after edge U+1, when words made with the new settings
-  have reached the monitor.
+  have reached the monitor. Word m_u+12 is then counted in no window, and
+  the new window begins with word m_u+13.
 * The result registers and ``mon_count`` are cleared only by ``rst_n``.
   ``mon_count`` wraps at 2^16.
 * A ``mon_window`` of 0 counts as 1. The sums are 24 bits wide and cannot
