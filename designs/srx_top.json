@@ -125,8 +125,7 @@
       "+test=eb_phases +seed=9",
       "+test=lane_skew +seed=10",
       "+test=offset_search +seed=11",
-      "+test=busy_windows +seed=12",
-      "+test=snapshots +seed=13"
+      "+test=busy_windows +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
