@@ -360,3 +360,12 @@ is the placed cell area with taps, without macros.
      - 0
      - 0 in sign-off's routing and deck checks at both levels
      - 3,939.3 (slice), 5,632.7 (top), sign-off
+   * - `taps4_snapshots <taps4_snapshots.rst>`_
+     - top RTL, 4 (bench at 2, 3 and 4; synthesis at 2)
+     - bench's snapshot run at TAPS 4 before and after the snapshot read fix; top synthesis at TAPS 2 from both RTLs byte-identical
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read

@@ -27,7 +27,19 @@ applicable in that clone, and `record` writing only). The RTL is that of
 release 1.0 (957a626, `runs/release_1_0.rst`), which stays buildable from
 its commit.
 
-The last `make signoff` ended with its `checks` step failed, on the own
+The RTL has changed since release 1.1. At `TAPS` 4 every SNAPSHOT wrote
+zeros, because the snapshot read compared the index with the accumulator
+count cast to six bits (0 at `TAPS` 4). Commit a97e09f makes the
+comparison in `int`, and the bench's `snapshots` run, built at `TAPS` 4 by
+`tests/taps/taps.mk` and run in CI, fails on the RTL before it and passes
+after it (`runs/taps4_snapshots.rst`). At `TAPS` 2 the top synthesized
+from both RTLs gives byte-identical netlists, and the slice's sources did
+not change, so release 1.1's layouts carry the fixed RTL's netlist. They
+have not been signed off against it: `make signoff` from a clean checkout
+at a97e09f was started but did not finish (see Open), so the current RTL
+is not signed off. Release 1.1 stays buildable from 0399a77.
+
+The last `make signoff` of release 1.1 ended with its `checks` step failed, on the own
 check `boundary-timing` alone: one row, 14.2 ps at `u_slice1/eb_error`,
 which a probe traced to the check itself (it read the view pin's vertex
 slack, 25 ps better than the worst path through the pin). With the views
@@ -76,6 +88,9 @@ only).
 
 ### Closed
 
+- Snapshots at `TAPS` 4 hold the accumulators (a97e09f); the bench's
+  `snapshots` run at `TAPS` 4 is a CI step (`runs/taps4_snapshots.rst`).
+  Function at `TAPS` 2 unchanged, top netlist byte-identical.
 - Release 1.1 (`runs/release_1_1.rst`): both levels' `--release` runs
   SIGNOFF PASS on the layouts of `make signoff` from a clean checkout.
 - Slice views: a buffer at every slice pin and the clock roots at the
@@ -117,6 +132,12 @@ only).
 
 ### Open
 
+- The current RTL (a97e09f and later) is not signed off. Its `make
+  signoff` from a clean checkout ran on a machine that took 115 minutes
+  for the slice's back end (39 in release 1.1) and was stopped with the
+  session, after the stages listed in `runs/taps4_snapshots.rst`. Sign-off
+  at both levels, equivalence included, and the `--release` runs are still
+  to run on its layouts.
 - No single `make signoff` has passed every step: release 1.1's last run
   failed `boundary-timing` on the row that the check's reading made, and
   the fixed check (574696d) was run by hand on its layouts. The flat
@@ -124,7 +145,10 @@ only).
   about 50 times slower flat); only one pin was compared both ways there.
 - The top's hand-off Liberty is 3.6 ns pessimistic at `hresetn` (setup
   -2,326.9 ps at SS with the Liberty, +1,272.7 ps flat). `check-handoff`
-  judges optimism only, so it passes; the cause is not analysed.
+  judges optimism only, so it passes. The integration notes (Known limits)
+  give the likely cause, the model's setup arcs to the port's
+  synchronizers, whose bounding exceptions name cells inside the block; it
+  has not been measured on release 1.1.
 - The slice signs off with +3.8 ps of setup at SS (an input behind its
   port buffer, `tap_in[105]` in the trial), against +11.5 ps in release
   1.0.
