@@ -46,6 +46,56 @@ Netlists at TAPS 2
 ``make top-synth`` on the RTL before the fix (0399a77) and after it
 (a97e09f), on one machine: the two ``build/top/synth.v`` are byte-identical
 (``cmp``). The slice's sources did not change. The layouts of release 1.1
-were therefore made from the netlist that the fixed RTL gives, but they have
-not been signed off against it: ``make signoff`` from a clean checkout at
-a97e09f was started and is recorded in the README's status.
+were therefore made from the netlist that the fixed RTL gives.
+
+Rebuild at a97e09f
+------------------
+
+``make signoff THREADS=14 BACKEND_THREADS=14 TOP_BACKEND_THREADS=14
+SIGNOFF_FLAGS=--record`` was started at 18:51 in a fresh clone of a97e09f
+under ``/work``, with ``build/`` a link to an empty folder. This machine
+took 115 minutes for the slice's back end, where release 1.1's took 39 at
+the same thread counts, and about twice release 1.1's time for the top's
+stages up to global route.
+
+The slice came out as in release 1.1: its sign-off figures equal those in
+``runs/signoff.csv`` to the last digit, so ``--record`` left the file
+unchanged, and the ``--release`` run, made in the same clone after the
+``--record`` run, passed:
+
+.. code-block:: text
+
+   signoff run signoff/srx_slice.toml --release -j 4 --out build/signoff_release/srx_slice
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        5 of 5 items passed, 208 s
+   PASS  slack        30 of 30 items passed, 599 s
+   PASS  rtl          5 of 5 items passed, 1032 s
+   PASS  gatesim      24 of 24 items passed, 1713 s
+   PASS  drc          3 of 3 items passed, 1783 s
+   PASS  mutants      2 of 2 items passed, 1914 s
+   PASS  record       18 of 18 items passed, 0 s
+   (and 20 more checks passed)
+   figures: synth_cells=28082 cell_area_um2=3939.3 wire_length_um=1.3037e+05 power_mw=9.9542
+            setup_slack_ns=0.003785 hold_slack_ns=0.010712 timed_endpoints=10938
+   SIGNOFF PASS srx_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. image:: taps4_snapshots_slice.png
+
+The slice's final layout of this build (``build/slice/final.odb``).
+
+The top's back end reused the top's synthesis netlist and ran from the
+floorplan. Up to the shift-mode ECO its stages gave what release 1.1's
+gave: global route without overflow and with the same slacks, the finish
+stage's first attempt stopped on DRT-1231 at the same pin
+(``u_control.u_train_ref.fifo_x[3][29]`` D) and its second routed with 0
+markers, and the shift-mode ECO inserted 49 hold buffers and 6 slew buffers
+and removed 13 scan clock delay buffers, as in release 1.1 (38,429 cells
+after it). The session ended during the functional-mode ECO, which stopped
+the run; the build folder was kept, and the run was continued from that
+stage in a clone of a later commit whose flow, constraints and RTL equal
+a97e09f's (the commits between change the bench, its make file, CI and the
+documents).
+
+.. image:: taps4_snapshots_top_route.png
+
+The top's routed database before the finish stage (``build/top/route.odb``).
