@@ -7,11 +7,10 @@ slices (``srx_slice``), four two-port SRAMs and the logic they share. It has
 one supply, four clocks and two resets. The ports and registers are specified
 in Mansfield-SRX interface, and the design in Mansfield-SRX specification.
 
-Figures of the final layout in these notes come from release 1.0
-(runs/release_1_0.rst), measured flat on both levels' final netlists and
-SPEF; they have not been brought up to release 1.1, whose figures are in
-runs/release_1_1.rst and Mansfield-SRX release 1.1. The outline, pins and
-ports did not change.
+Figures of the final layout in these notes come from release 1.2
+(runs/taps4_snapshots.rst), measured flat on both levels' final netlists
+and SPEF by the project's own checks, or taken from the sign-off runs where
+so marked.
 
 Outline and pins
 ----------------
@@ -135,16 +134,16 @@ other, because ``scan_clk`` drives both trees in shift mode.
      - final layout
    * - ``clk_dsp`` insertion, pin to any register of either level
      - 595 ps
-     - 535.9 ps (SS), 350.7 ps (FF)
+     - 509.5 ps (SS), 334.7 ps (FF)
    * - ``clk_dsp`` skew over the same registers
      - 100 ps
-     - 92.5 ps (SS), 76.6 ps (FF)
+     - 61.1 ps (SS), 43.0 ps (FF)
    * - regional gate outputs, latest and spread
      - 260 ps, 25 ps
-     - 233.2 ps and 3.4 ps (SS), 150.8 ps and 3.8 ps (FF)
+     - 220.9 ps and 4.3 ps (SS), 139.2 ps and 4.7 ps (FF)
    * - ``clk_adc`` skew, each converter clock
      - 80 ps
-     - 14.5 ps (SS), 6.1 ps (FF)
+     - 12.1 ps (SS), 4.8 ps (FF)
 
 The Liberty views give each clock pin its insertion as a minimum and a
 maximum clock-tree path, which the chip's tree can take as the pin's latency.
@@ -237,8 +236,8 @@ if the decoder's flops saw that same edge. The chip makes this true by
 balancing the decoder's flops on these ports to the block's insertion. Until
 the block's views are final it plans with the cap of 595 ps, and then it
 balances to the block's mean arrival, which the resolved constraints give
-for each corner (the reference register's ``clk_dsp`` arrival is 420.4 ps
-early and 485.1 ps late at SS, 275.8 ps and 317.0 ps at FF). The block keeps its own registers within 100 ps of
+for each corner (the reference register's ``clk_dsp`` arrival is 414.7 ps
+early and 479.5 ps late at SS, 271.4 ps and 312.0 ps at FF). The block keeps its own registers within 100 ps of
 each other, and whatever skew the chip leaves between the decoder's flops and
 the block's mean comes out of the chip's share. That share is the remaining
 310 ps of the cycle, for the wire, the decoder's setup and the uncertainty.
@@ -305,19 +304,19 @@ taken at 3 mW.
      - measured
    * - slice, worst static drop per rail
      - 1%
-     - 0.28% VDD, 0.26% VSS
+     - 0.23% VDD, 0.29% VSS
    * - top, worst static drop per rail
      - 2%
-     - 1.10% VDD, 1.01% VSS
+     - 0.94% VDD, 0.93% VSS
    * - sum at a slice's supply pins
      - 3%
-     - 1.11% VDD, 1.09% VSS
+     - 1.06% VDD, 1.12% VSS
    * - power of one slice, workload activity
      -
-     - 9.87 mW
+     - 9.95 mW (TT, sign-off)
    * - power of the block, workload activity
      -
-     - 121.9 mW (TT), with each SRAM charged 5.5 to 6.8 mW
+     - 122.5 mW (TT, sign-off), with each SRAM charged 5.5 to 6.8 mW
 
 Resets
 ------
@@ -527,12 +526,14 @@ the model gives the flat early arrival with the drivers at the constraints'
 Known limits
 ------------
 
-* Both levels pass the sign-off command's release run (runs/release_1_0.rst).
-  The top's least hold margin is 3.7 ps at FF in shift mode, from the
-  ``fec_freeze`` port to ``u_freeze.freeze_east``, against the shift
-  mode's input budget (every input changes no earlier than the scan
-  clock's edge at the block's registers), so in shift mode the chip must
-  not let ``fec_freeze`` change before that edge.
+* Both levels pass the sign-off command's release run
+  (runs/taps4_snapshots.rst). The top's least hold margin is 5.0 ps at FF
+  in shift mode, inside the top, from
+  ``u_control.u_train_ref.previous_x[12]`` to
+  ``u_control.u_snapshot_writer.fill_word[1]``. The shift mode's input
+  budget has every input change no earlier than the scan clock's edge at
+  the block's registers, so in shift mode the chip must not let an input
+  such as ``fec_freeze`` change before that edge.
 * The SRAM has only a typical timing view, so SS and FF timing through it
   carries a 10% derate, and every figure that depends on it is an estimate.
   The PDK has no layout for it, so the GDS holds empty SRAM cells, and the
@@ -551,21 +552,19 @@ Known limits
   netlists, the SPEF and the shift constraints.
 * Only shift is constrained in test mode. Capture on ``scan_clk`` is not
   timed.
-* Timing the top with the slice's Liberty view is optimistic against flat
-  timing of both levels: by up to 7.6 ps for hold at slice outputs, 20.4 ps
-  for setup at the slice outputs with the longest wires inside the slice,
-  and 46.1 ps for setup on the neighbour buses (runs/release_1_0.rst,
-  boundary check). The view's clock-to-output arcs are single tables that
-  carry neither the slice tree's early and late slews nor the resistance
-  of an output's wire inside the slice. A chip that times the block with
-  the views should add those figures to its hold and setup margins at the
-  block's outputs. Flat timing of both levels is the reference, and it is
-  met in both modes at SS and FF.
-* The top's Liberty agrees with flat timing of both levels to 0.1 ps at
-  every port group, in setup and hold at SS and FF (``make check-handoff``,
-  written flat on release 1.0's databases), when the early library of the
-  corner is read as the min library. Without it, hold at the outputs is up
-  to 29.2 ps optimistic at SS. The values are set at the constraints'
+* Timing the top with the slice's Liberty views is pessimistic against
+  flat timing of both levels in every class of boundary path, in both
+  modes at SS and FF: views minus flat lies between -10.7 ps and -0.2 ps
+  (the boundary check of release 1.2's ``make signoff``). The views' arcs
+  carry the slice's measured early and late clock spread as a derate in
+  the top's constraints, and every slice port meets a buffer at its pin.
+  Flat timing of both levels is the reference, and it is met in both
+  modes at SS and FF.
+* The top's Liberty agrees with flat timing of both levels to 0.0 ps at
+  every port group, in setup and hold at SS and FF (``make check-handoff``
+  on release 1.2), when the early library of the corner is read as the min
+  library. Without it, hold at the outputs was up to 29.2 ps optimistic at
+  SS on release 1.0's databases. The values are set at the constraints'
   BUFx4 drivers and 4 fF loads. With other drivers and loads the arcs
   follow the tables of the block's own output drivers, and the check does
   not cover those.

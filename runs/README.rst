@@ -361,11 +361,11 @@ is the placed cell area with taps, without macros.
      - 0 in sign-off's routing and deck checks at both levels
      - 3,939.3 (slice), 5,632.7 (top), sign-off
    * - `taps4_snapshots <taps4_snapshots.rst>`_
-     - top RTL, 4 (bench at 2, 3 and 4; synthesis at 2)
-     - bench's snapshot run at TAPS 4 before and after the snapshot read fix; top synthesis at TAPS 2 from both RTLs byte-identical
-     - not read
-     - not read
-     - not read
-     - not run
-     - not run
-     - not read
+     - both, 2 (bench also at 3 and 4)
+     - bench's snapshot run at TAPS 4 before and after the snapshot read fix; top synthesis at TAPS 2 from both RTLs byte-identical; release 1.2: make signoff from a clean checkout in two runs (a97e09f, stopped in the top's ECO; 51b9fc2, every step passed, boundary-timing included); slice and top --release SIGNOFF PASS (28, 30) at 51b9fc2
+     - +3.8 (slice), +9.9 (top; flat +9.9), func SS
+     - 0
+     - +10.7 (slice), +5.0 (top, FF); flat across levels +5.0 (FF)
+     - 0
+     - 0 in sign-off's routing and deck checks at both levels
+     - 3,939.3 (slice), 5,632.7 (top), sign-off

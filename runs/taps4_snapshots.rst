@@ -48,54 +48,141 @@ Netlists at TAPS 2
 (``cmp``). The slice's sources did not change. The layouts of release 1.1
 were therefore made from the netlist that the fixed RTL gives.
 
-Rebuild at a97e09f
-------------------
+Release 1.2: rebuild of the fixed RTL
+-------------------------------------
 
 ``make signoff THREADS=14 BACKEND_THREADS=14 TOP_BACKEND_THREADS=14
 SIGNOFF_FLAGS=--record`` was started at 18:51 in a fresh clone of a97e09f
-under ``/work``, with ``build/`` a link to an empty folder. This machine
-took 115 minutes for the slice's back end, where release 1.1's took 39 at
-the same thread counts, and about twice release 1.1's time for the top's
-stages up to global route.
-
-The slice came out as in release 1.1: its sign-off figures equal those in
-``runs/signoff.csv`` to the last digit, so ``--record`` left the file
-unchanged, and the ``--release`` run, made in the same clone after the
-``--record`` run, passed:
+under ``/work``, with ``build/`` a link to an empty folder. The session that
+ran it ended during the top's functional-mode ECO, which stopped the run.
+The build folder was kept, and the same command was run again at 03:35 the
+next day in a fresh clone of 51b9fc2 with ``build/`` linked to that folder.
+Between a97e09f and 51b9fc2 only the bench, its ``TAPS`` make file, CI and
+the documents changed; the RTL, constraints and flow are the same, and the
+make file's content hashes reused every finished stage (the second run's
+slice back end took 4 minutes, for its port resistance report and scan
+bench). The slice's hand-off and sign-off and every step after the top's
+back end ran again at 51b9fc2.
 
 .. code-block:: text
 
-   signoff run signoff/srx_slice.toml --release -j 4 --out build/signoff_release/srx_slice
+   first run (a97e09f), 18:51
+   step                  start   minutes  result
+   slice-backend         18:51   115      synthesis to GDS, views and scan bench
+   slice-handoff         20:47   10       passed
+   signoff-slice         20:57   21       SIGNOFF PASS srx_slice, 27 passed (--record)
+   top-backend           20:47   (stopped during ECO func)
+     synthesis                   1        netlist byte-identical to the comparison above
+     floorplan to trunk          13
+     tree, shift hold            28
+     route                       68       global route without overflow, detailed route 0 markers
+     finish                      107      attempt 1 stopped on DRT-1231
+                                          (u_control.u_train_ref.fifo_x[3][29] D),
+                                          attempt 2 routed with 0 markers
+     ECO shift                   67       49 hold and 6 slew buffers, 13 scan clock delay
+                                          buffers removed, 38,429 cells
+   by hand: signoff srx_slice --release -j 4 at a97e09f: SIGNOFF PASS, 28 passed
+
+   second run (51b9fc2), 03:35
+   slice-backend         03:35   4        stages reused; port resistance report, scan bench 2 of 2
+   slice-handoff         03:39   16       passed
+   signoff-slice         03:56   28       SIGNOFF PASS srx_slice, 27 passed (--record)
+   top-backend           03:39   82       ECO func from its start, GDS, views, hand-off
+     ECO func                    43       5 threshold swaps kept, 3 cells; 22 nets routed in a
+                                          window of 316.9 x 22.8 um; setup +10.2 ps (SS)
+     GDS, views, Liberty         15
+     hand-off                    24       written, its sessions passed
+   top-scan-sim          05:01   22       18 of 18 chains passed
+   top-scan-sim-broken   05:01   22       17 passed, 1 failed, as it must
+   signoff-top           05:01   54       SIGNOFF PASS srx_top, 29 passed (--record)
+   check-sessions        05:01   80       flat, boundary, floorplan and hand-off port sessions
+   checks                06:22   17       every check PASS (clock-slew N/A)
+   checks-selftest       06:22   12       every case failed or stopped as it should
+   make signoff: 184 min, every step passed
+
+   by hand, in the same clone
+   signoff srx_slice --release -j 4    04:25  SIGNOFF PASS, 28 passed
+   signoff srx_top --release -j 10     06:00  SIGNOFF PASS, 30 passed (50 min)
+
+Every stage whose output the first run reports gave what release 1.1's
+gave: global route without overflow and with the same slacks, the same
+DRT-1231 stop and recovery in the finish stage, the same shift-mode ECO,
+and the same functional-mode ECO (5 swaps, 3 cells, the same window). The
+``--record`` runs of both levels left ``runs/signoff.csv`` unchanged, so
+every figure that sign-off records equals release 1.1's to its last digit.
+
+Sign-off
+~~~~~~~~
+
+.. code-block:: text
+
+   signoff run signoff/srx_slice.toml --release -j 4 --out build/signoff_release13/srx_slice   (51b9fc2)
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  equiv        5 of 5 items passed, 208 s
-   PASS  slack        30 of 30 items passed, 599 s
-   PASS  rtl          5 of 5 items passed, 1032 s
-   PASS  gatesim      24 of 24 items passed, 1713 s
-   PASS  drc          3 of 3 items passed, 1783 s
-   PASS  mutants      2 of 2 items passed, 1914 s
+   PASS  equiv        5 of 5 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
    PASS  record       18 of 18 items passed, 0 s
-   (and 20 more checks passed)
+   (and 21 more checks passed)
    figures: synth_cells=28082 cell_area_um2=3939.3 wire_length_um=1.3037e+05 power_mw=9.9542
             setup_slack_ns=0.003785 hold_slack_ns=0.010712 timed_endpoints=10938
    SIGNOFF PASS srx_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
+.. code-block:: text
+
+   signoff run signoff/srx_top.toml --release -j 10 --out build/signoff_release13/srx_top   (51b9fc2)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 2994 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   (and 22 more checks passed)
+   figures: synth_cells=33318 cell_area_um2=5632.7 wire_length_um=5.0447e+05 power_mw=122.53
+            setup_slack_ns=0.009931 hold_slack_ns=0.004988 timed_endpoints=27642
+   SIGNOFF PASS srx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's mutant survivors are the five of release 1.1 (17, 24, 27, 98
+and 99). The fix moved the snapshot writer's survivors from line 67 to
+line 69 of its file, and the draw texts in ``tests/mutants/mutants.toml``
+now quote the new line. ``make mutant-proofs -j3`` at 51b9fc2 (20 min):
+every survivor's miter proved equivalent (``snapshot_address`` and
+``snapshot_data`` 1.9 s each) and every control mutant failed, as each
+must.
+
+Own checks
+~~~~~~~~~~
+
+From ``make signoff``'s ``checks`` step at 51b9fc2 (``build/checks``):
+
+.. code-block:: text
+
+   flat timing, ps       setup WNS  hold WNS
+     func  SS            9.9        16.4
+     func  FF            153.0      5.0
+     shift SS            4769.2     16.4
+     shift FF            5302.2     5.0
+   clk_dsp insertion     509.5 ps, skew 61.1 ps (SS); 334.7 ps, 43.0 ps (FF)
+   regional gates        220.9 ps, spread 4.3 ps (SS); 139.2 ps, 4.7 ps (FF)
+   clk_adc skew          12.1 ps (SS), 4.8 ps (FF)
+   IR drop, summed       1.062% VDD, 1.121% VSS (slice 0.226/0.287, top at u_slice5's pins 0.836/0.834)
+   boundary-timing       PASS: views minus flat -10.7 to -0.2 ps over every class, check,
+                         mode and corner (views pessimistic everywhere)
+   handoff               PASS: 0.0 ps largest difference in every port group at SS and FF
+   clock-spread, shift-d-inputs, fourstate, slvt-share, utilization, gate-enables: PASS
+   clock-slew            N/A: no constraint limits the slew on clock paths
+
+This is the first full ``make signoff`` whose ``boundary-timing`` check
+reads paths (574696d), and the check passes in it.
+
+.. image:: taps4_snapshots_top.png
+
+The top's final layout of this build (``make -o build/top/final.odb
+build/top/final.png``).
+
 .. image:: taps4_snapshots_slice.png
 
 The slice's final layout of this build (``build/slice/final.odb``).
-
-The top's back end reused the top's synthesis netlist and ran from the
-floorplan. Up to the shift-mode ECO its stages gave what release 1.1's
-gave: global route without overflow and with the same slacks, the finish
-stage's first attempt stopped on DRT-1231 at the same pin
-(``u_control.u_train_ref.fifo_x[3][29]`` D) and its second routed with 0
-markers, and the shift-mode ECO inserted 49 hold buffers and 6 slew buffers
-and removed 13 scan clock delay buffers, as in release 1.1 (38,429 cells
-after it). The session ended during the functional-mode ECO, which stopped
-the run; the build folder was kept, and the run was continued from that
-stage in a clone of a later commit whose flow, constraints and RTL equal
-a97e09f's (the commits between change the bench, its make file, CI and the
-documents).
-
-.. image:: taps4_snapshots_top_route.png
-
-The top's routed database before the finish stage (``build/top/route.odb``).

@@ -10,51 +10,41 @@ eight hardened slices (`srx_slice`, two symbols each) around a top
 (`srx_top`) that holds gradient reduction, the tap accumulators, the
 sequencer, the AHB-Lite register port, four SRAMs and the clock trunk.
 
-![Final top layout of release 1.1: eight slices in two rows beside the 40 um spine](runs/release_1_1.png)
+![Final top layout of release 1.2: eight slices in two rows beside the 40 um spine](runs/taps4_snapshots_top.png)
 
 ## Status
 
-Release 1.1 is signed off at both levels. It was built by `make signoff`
-in a clean checkout with `build/` empty, on 14 threads; the command ran
-three times in the same folder, the last at commit 269576f, since the
-first two runs stopped on two faults of the new top hand-off Liberty
-step, which were fixed between them (`runs/release_1_1.rst`, release note
-in `doc/release_1_1.rst`). On its layouts `signoff run
+Release 1.2 is signed off at both levels, with the current RTL. It was
+built by `make signoff` on 14 threads from a clean checkout with `build/`
+empty, in two runs in the same folder: the first, at a97e09f, was stopped
+during the top's functional-mode ECO when its session ended; the second,
+at 51b9fc2 (same RTL, constraints and flow), reused the finished stages by
+their content hashes and passed every step, the project's own checks
+included (`runs/taps4_snapshots.rst`, release note in
+`doc/release_1_2.rst`). On its layouts `signoff run
 signoff/srx_slice.toml --release` and `signoff run signoff/srx_top.toml
---release` each gave **SIGNOFF PASS** (28 and 30 checks passed), as did
-the `--record` runs of `make signoff` (26 and 28, with `lock` not
-applicable in that clone, and `record` writing only). The RTL is that of
-release 1.0 (957a626, `runs/release_1_0.rst`), which stays buildable from
-its commit.
+--release` at 51b9fc2 each gave **SIGNOFF PASS** (28 and 30 checks
+passed), as did the `--record` runs of `make signoff` (27 and 29, with
+`record` writing only), and `signoff/pending` is empty.
 
-The RTL has changed since release 1.1. At `TAPS` 4 every SNAPSHOT wrote
-zeros, because the snapshot read compared the index with the accumulator
-count cast to six bits (0 at `TAPS` 4). Commit a97e09f makes the
-comparison in `int`, and the bench's `snapshots` run, built at `TAPS` 4 by
-`tests/taps/taps.mk` and run in CI, fails on the RTL before it and passes
-after it (`runs/taps4_snapshots.rst`). At `TAPS` 2 the top synthesized
-from both RTLs gives byte-identical netlists, and the slice's sources did
-not change, so release 1.1's layouts carry the fixed RTL's netlist. They
-have not been signed off against it: `make signoff` from a clean checkout
-at a97e09f was started but did not finish (see Open), so the current RTL
-is not signed off. Release 1.1 stays buildable from 0399a77.
+Release 1.2 differs from release 1.1 in the RTL: at `TAPS` 4 every
+SNAPSHOT wrote zeros, because the snapshot read compared the index with
+the accumulator count cast to six bits (0 at `TAPS` 4). Commit a97e09f
+makes the comparison in `int`, and the bench's `snapshots` run, built at
+`TAPS` 4 by `tests/taps/taps.mk` and run in CI, fails on the RTL before it
+and passes after it. At `TAPS` 2 the top's synthesis netlist is
+byte-identical to release 1.1's, the slice's sources did not change, and
+sign-off's recorded figures of both levels equal release 1.1's. Release
+1.1 stays buildable from 0399a77 and release 1.0 from 957a626.
 
-The last `make signoff` of release 1.1 ended with its `checks` step failed, on the own
-check `boundary-timing` alone: one row, 14.2 ps at `u_slice1/eb_error`,
-which a probe traced to the check itself (it read the view pin's vertex
-slack, 25 ps better than the worst path through the pin). With the views
-sessions timing paths (commit 574696d) the check passes on release 1.1's
-layouts, run by hand; a full `make signoff` at 574696d or later has not
-run, so `signoff/pending` keeps the row.
-
-The figures in the table come from release 1.1: sign-off's from its
-`--release` runs, and those of the own checks from `make signoff`'s
-`checks` step on its layouts (the boundary check as run again at 574696d).
+The figures in the table come from release 1.2: sign-off's from its
+`--release` runs at 51b9fc2, and those of the own checks from `make
+signoff`'s `checks` step at 51b9fc2.
 
 | target | limit | measured |
 |---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.1, `--record` and `--release`), setup +3.8 ps (SS), hold +10.7 ps (FF) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.1, `--record` and `--release`), setup +9.9 ps (SS), hold +5.0 ps (FF) |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2, `--record` and `--release`), setup +3.8 ps (SS), hold +10.7 ps (FF) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2, `--record` and `--release`), setup +9.9 ps (SS), hold +5.0 ps (FF) |
 | uncertainty, OCV | 27 ps setup, 10 ps hold, 5% | applied in every constraint file and in sign-off; slice views' arcs derated 0.895 and 1.110 by the slice's measured clock spread |
 | FEC ports | 578 ps out; freeze in 578 ps max, 50 ps min | met in sign-off's slack, both modes |
 | samples | 400 ps max, 89 ps min from clk_adc at the port | met in sign-off's slack of both levels |
@@ -66,33 +56,37 @@ The figures in the table come from release 1.1: sign-off's from its
 | clk_adc skew | 80 ps | 12.1 ps (SS), 4.8 ps (FF), flat |
 | clock-gate enables | met at SS and FF | met, worst setup +76.9 ps (SS), worst hold +53.5 ps (FF), flat |
 | flat timing across both levels | met | met: func setup +9.9 ps (SS), hold +5.0 ps (FF); shift hold +16.4 ps (SS), +5.0 ps (FF) |
-| slice views against flat | within 3 ps or pessimistic | every row within (574696d's check on release 1.1's layouts); 1 row over as read by `make signoff` (see above) |
+| slice views against flat | within 3 ps or pessimistic | pessimistic in every class, views minus flat -10.7 to -0.2 ps (`make signoff`'s check) |
 | top hand-off Liberty against flat | within 3 ps or pessimistic | 0.0 ps largest difference in every port group at SS and FF |
 | SLVT share | at most 25% of cells | 15.5% (slice), 13.9% (top), 15.2% (die) |
 | slice utilization, channels | 58%, at most 12 um | 56.61% routed; 11.976 um |
 | static IR drop | 3% a rail, 3 mW a SRAM | 1.06% VDD, 1.12% VSS summed at a slice's pins (3%); each level's share in its sign-off |
 | outline | about 2 to 1 | 423.984 x 222.000 um (94,124 um2), 1.91 to 1 |
 | global and detailed route | no overflow, no DRC marker | 0 overflow; 0 markers in sign-off's deck and routing checks at both levels |
-| top hold buffers (release 1.1's goal) | at most half of release 1.0's 3,834 | 1,454 (tree 916, shift hold 483, route 3, ECO 52) |
-| mutants, coverage | 85% / 70%, 90% | top 90% of all and 95% of control caught, slice 96.7% and 90% (`runs/mutant_tests.rst`, same RTL); survivors' proofs in `make mutant-proofs`; sign-off's `mutants` check passed in release 1.1 |
-| scan | every chain shifts | 18 of 18 chains (the top's scan bench on release 1.1's netlists, new chain order) |
+| top hold buffers (release 1.1's goal) | at most half of release 1.0's 3,834 | 1,454 (tree 916, shift hold 483, route 3, ECO 49 + 3), from the stage logs of release 1.2 |
+| mutants, coverage | 85% / 70%, 90% | top 90% of all and 95% of control caught, slice 96.7% and 90% (`runs/mutant_tests.rst`, same RTL); survivors' proofs in `make mutant-proofs`; sign-off's `mutants` check passed in release 1.2, same five top survivors, their proofs rerun at 51b9fc2 |
+| scan | every chain shifts | 18 of 18 chains (the top's scan bench on release 1.2's netlists) |
 | cells | 22,000 a slice, 16,000 top (estimates) | 28,082 a slice and 33,330 top synthesized; 30,284 a slice and 38,432 top placed |
 
 `TAPS` is 2: the first synthesis with the stock script counted 22,617 cells
 a slice at 2, 31,219 at 3 and 40,325 at 4 (`runs/first_synthesis.rst`). The
 top's count is about twice its estimate, mostly from the reduction and the
 accumulators (specification, Size of the top), and is reported as it is.
-Power is 122.5 mW for the block at TT (release 1.1) with the workload's activity, of which
+Power is 122.5 mW for the block at TT (release 1.2) with the workload's activity, of which
 the SRAMs are charged 5.5 to 6.8 mW each (an estimate: their model is typical
 only).
 
 ### Closed
 
+- Release 1.2 (51b9fc2, `runs/taps4_snapshots.rst`): both levels'
+  `--release` runs SIGNOFF PASS on the layouts of `make signoff` from a
+  clean checkout, and every step of that `make signoff` passed, the own
+  checks' `boundary-timing` included (views pessimistic in every class).
 - Snapshots at `TAPS` 4 hold the accumulators (a97e09f); the bench's
   `snapshots` run at `TAPS` 4 is a CI step (`runs/taps4_snapshots.rst`).
   Function at `TAPS` 2 unchanged, top netlist byte-identical.
-- Release 1.1 (`runs/release_1_1.rst`): both levels' `--release` runs
-  SIGNOFF PASS on the layouts of `make signoff` from a clean checkout.
+- Release 1.1 (0399a77, `runs/release_1_1.rst`): both levels' `--release`
+  runs SIGNOFF PASS on the layouts of `make signoff` from a clean checkout.
 - Slice views: a buffer at every slice pin and the clock roots at the
   pins (largest driver-to-pin resistance 293.7 Ohm, none over 300 Ohm;
   2,368.7 Ohm and 184 in release 1.0); the views' arcs derated by the
@@ -108,7 +102,7 @@ only).
   design review rows C1 to C7).
 - The top's hand-off Liberty is written from flat timing of both levels,
   one session a corner, with an early Liberty for each corner as the min
-  library; `check-handoff` on release 1.1 finds every port group within
+  library; `check-handoff` on release 1.2 finds every port group within
   0.0 ps of flat timing (the views-linked Liberty of 1.0 was up to 80.1 ps
   optimistic).
 - The ECO stage routes in a window when the changed nets fit in half the
@@ -128,27 +122,24 @@ only).
 - The deliverable reports (insertion and skew across both levels, the ten
   regional gates, every clock-gate enable, `clk_adc` skew) are written by
   `make` at SS and FF, fail on a row over its limit and stop on missing or
-  unreadable data. The copies in `runs/reports/` come from release 1.1.
+  unreadable data. The copies in `runs/reports/` come from release 1.2.
 
 ### Open
 
-- The current RTL (a97e09f and later) is not signed off. Its `make
-  signoff` from a clean checkout ran on a machine that took 115 minutes
-  for the slice's back end (39 in release 1.1) and was stopped with the
-  session, after the stages listed in `runs/taps4_snapshots.rst`. Sign-off
-  at both levels, equivalence included, and the `--release` runs are still
-  to run on its layouts.
-- No single `make signoff` has passed every step: release 1.1's last run
-  failed `boundary-timing` on the row that the check's reading made, and
-  the fixed check (574696d) was run by hand on its layouts. The flat
-  boundary sessions still read vertex slacks (a path search per pin was
-  about 50 times slower flat); only one pin was compared both ways there.
+- Release 1.2's `make signoff` ran in two parts (the first stopped with
+  its session during the top's functional-mode ECO); no single
+  uninterrupted run from an empty `build/` has been made at 51b9fc2. On
+  this machine such a run takes about six hours (the slice's back end took
+  115 minutes, 39 in release 1.1).
+- The own check's flat boundary sessions read vertex slacks at slice pins
+  (a path search per pin was about 50 times slower flat), while its views
+  sessions read paths; only one pin was compared both ways.
 - The top's hand-off Liberty is 3.6 ns pessimistic at `hresetn` (setup
   -2,326.9 ps at SS with the Liberty, +1,272.7 ps flat). `check-handoff`
   judges optimism only, so it passes. The integration notes (Known limits)
   give the likely cause, the model's setup arcs to the port's
-  synchronizers, whose bounding exceptions name cells inside the block; it
-  has not been measured on release 1.1.
+  synchronizers, whose bounding exceptions name cells inside the block;
+  the cause has not been measured. Release 1.2 gives the same -2,326.9 ps.
 - The slice signs off with +3.8 ps of setup at SS (an input behind its
   port buffer, `tap_in[105]` in the trial), against +11.5 ps in release
   1.0.
@@ -161,8 +152,7 @@ only).
 - Mutants: the slice's mutant that keeps the arm flag set during a trim
   move (number 92) is neither caught nor proved (`runs/mutant_tests.rst`).
 - The top's hand-off Liberty is checked against flat timing only at the
-  constraints' BUFx4 drivers and 4 fF loads. The integration notes still
-  give release 1.0's figures.
+  constraints' BUFx4 drivers and 4 fF loads.
 - The sign-off charges each SRAM its Liberty power plus the 3 mW of the
   locked limits (5.5 to 6.8 mW) rather than 3 mW; the grid passes with the
   larger figure.
@@ -177,7 +167,7 @@ only).
 | `tests/` | model tests, generated cases (`tests/cases/`), scan shift benches, four-state run, mutant proofs (`tests/mutants/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the make files of each back end and the own checks |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations and the locked limits (an open sign-off item would stand in `signoff/pending`) |
 | `designs/` | design descriptions of both levels |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something |
@@ -217,12 +207,12 @@ end runs on four threads (`BACKEND_THREADS`), the top's on 14
 (`SIGNOFF_JOBS`) and the slice's on 4 (`SLICE_SIGNOFF_JOBS`). `make
 signoff` runs the slice's hand-off and sign-off beside the top's back end,
 and the top's sign-off beside the scan benches and the checks' timing
-sessions, with each step's log in `build/steps/`. Releases 1.0 and 1.1
-were built with `make signoff THREADS=14 BACKEND_THREADS=14
+sessions, with each step's log in `build/steps/`. Releases 1.0, 1.1 and
+1.2 were built with `make signoff THREADS=14 BACKEND_THREADS=14
 TOP_BACKEND_THREADS=14 SIGNOFF_FLAGS=--record`, and their `--release`
 runs with `signoff run signoff/<level>.toml --release --out
 build/signoff_release/<level>` (`runs/release_1_0.rst`,
-`runs/release_1_1.rst`). Sign-off compares the locked limits only in a
+`runs/release_1_1.rst`, `runs/taps4_snapshots.rst`). Sign-off compares the locked limits only in a
 checkout that sits beside them; elsewhere its `lock` check is not
 applicable. At these thread counts the stages repeat
 exactly: release 1.0 reproduced the seventh pass's databases byte for
