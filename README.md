@@ -25,17 +25,13 @@ included (`runs/taps4_snapshots.rst`, release note in
 signoff/srx_slice.toml --release` and `signoff run signoff/srx_top.toml
 --release` at 51b9fc2 each gave **SIGNOFF PASS** (28 and 30 checks
 passed), as did the `--record` runs of `make signoff` (27 and 29, with
-`record` writing only), and `signoff/pending` is empty.
+`record` writing only), and no sign-off item is pending.
 
-Release 1.2 differs from release 1.1 in the RTL: at `TAPS` 4 every
-SNAPSHOT wrote zeros, because the snapshot read compared the index with
-the accumulator count cast to six bits (0 at `TAPS` 4). Commit a97e09f
-makes the comparison in `int`, and the bench's `snapshots` run, built at
-`TAPS` 4 by `tests/taps/taps.mk` and run in CI, fails on the RTL before it
-and passes after it. At `TAPS` 2 the top's synthesis netlist is
-byte-identical to release 1.1's, the slice's sources did not change, and
-sign-off's recorded figures of both levels equal release 1.1's. Release
-1.1 stays buildable from 0399a77 and release 1.0 from 957a626.
+Release 1.2 differs from release 1.1 only in the RTL's snapshot read at
+`TAPS` 4 (a97e09f; `doc/release_1_2.rst`). At `TAPS` 2 the top's synthesis
+netlist is byte-identical to release 1.1's, and sign-off's recorded
+figures of both levels equal release 1.1's. Release 1.1 stays buildable
+from 0399a77 and release 1.0 from 957a626.
 
 The figures in the table come from release 1.2: sign-off's from its
 `--release` runs at 51b9fc2, and those of the own checks from `make
