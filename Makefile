@@ -212,6 +212,9 @@ handoff: slice-handoff top-handoff
 # The project's own sign-off checks
 include flow/checks.mk
 
+# The ECO on the released top
+include eco/eco.mk
+
 # MUTANT PROOFS
 # Equivalence of each surviving mutant that no bench can see, outside CI because the accumulator gate's
 # proof takes about two minutes. Use -j3 to run three at a time.
@@ -220,10 +223,10 @@ mutant-proofs:
 	@$(MAKE) --no-print-directory -f tests/mutants/mutants.mk BUILD=$(BUILD) mutant-proofs
 
 # SIGN-OFF
-# Both levels from synthesis to GDS and views, the sign-off command on each, the scan shift simulations and the
-# project's own checks, by flow/signoff.sh: steps that need nothing from each other run side by side (the slice's
-# sign-off beside the top's back end, the top's sign-off beside the scan simulations and the checks' timing
-# sessions). Every step runs whatever the ones before it gave, and the target fails if any failed. The command
+# Both levels from synthesis to GDS and views, the top's ECO layout (eco/eco.mk), the sign-off command on the slice
+# and on the ECO layout, the scan shift simulations and the project's own checks, by flow/signoff.sh: steps that
+# need nothing from each other run side by side (the slice's sign-off beside the top's back end, the ECO layout's
+# sign-off beside the scan simulations and the checks' timing sessions). Every step runs whatever the ones before it gave, and the target fails if any failed. The command
 # ends with exit 0 on SIGNOFF OPEN, when every failing item is on signoff/pending. SIGNOFF_FLAGS passes flags to
 # both sign-off runs. The command takes --record and --release only in separate runs, so a release is 'make
 # signoff SIGNOFF_FLAGS=--record' followed by 'signoff run ... --release' for each level.

@@ -602,6 +602,10 @@ Commands against commands
    * - UPDATE of ``MU_SHIFT`` or ``XT_COEF`` from FILL on
      - applied one edge after the new offset's first word
      - no run
+   * - UPDATE whose monitor restart meets the last word of a window
+     - the window ends as any other, with its sums, ``MON_COUNT`` and its
+       window-done event, and the new window begins two words later
+     - ``busy_windows``
    * - UPDATE that raises ``TRAIN_LEN`` past the current word in DD
      - back to TRAIN
      - no run

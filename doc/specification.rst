@@ -476,7 +476,9 @@ settings.
 * START clears the sums and starts a window. After an UPDATE the same
   happens 16 cycles after edge U+1, when words made with the new settings
   have reached the monitor. Word m_u+12 is then counted in no window, and
-  the new window begins with word m_u+13.
+  the new window begins with word m_u+13. A window whose last word is
+  m_u+11 ends as every other window does: its sums are latched and its
+  window-done event is raised.
 * The result registers and ``mon_count`` are cleared only by ``rst_n``.
   ``mon_count`` wraps at 2^16.
 * A ``mon_window`` of 0 counts as 1. The sums are 24 bits wide and cannot

@@ -7,8 +7,9 @@
 #
 #   1. slice-backend
 #   2. top-backend, beside slice-handoff and then signoff-slice
-#   3. signoff-top, beside top-scan-sim, top-scan-sim-broken and the own checks' timing sessions
-#   4. checks, beside checks-selftest
+#   3. the top's ECO (eco/eco.mk): its layout, views and hand-off
+#   4. sign-off of the ECO layout, beside the scan shift benches and the own checks' timing sessions on it
+#   5. checks on the ECO layout, beside checks-selftest
 set -u
 : "${MAKE:?}" "${BUILD:?}"
 steps=$BUILD/steps
@@ -41,18 +42,19 @@ step top-backend top-backend &
 { step slice-handoff slice-handoff; step signoff-slice signoff-slice; } &
 wait
 
-step signoff-top signoff-top &
-step top-scan-sim top-scan-sim &
-step top-scan-sim-broken top-scan-sim-broken &
-step check-sessions -f flow/checks.mk flat-sessions-tried boundary-sessions-tried floorplan-logs-tried \
-  handoff-port-sessions-tried &
+step eco-monitor-done eco-monitor-done
+
+step signoff-top eco-monitor-done-signoff &
+step top-scan-sim eco-monitor-done-scan-sim &
+step top-scan-sim-broken eco-monitor-done-scan-sim-broken &
+step check-sessions eco-monitor-done-check-sessions &
 wait
 
-step checks checks &
-step checks-selftest checks-selftest &
+step checks eco-monitor-done-checks &
+step checks-selftest eco-monitor-done-checks-selftest &
 wait
 
-grep -h '^SIGNOFF' "$BUILD/signoff_slice.log" "$BUILD/signoff_top.log" 2>/dev/null
+grep -h '^SIGNOFF' "$BUILD/signoff_slice.log" "$BUILD/signoff_top_monitor_done.log" 2>/dev/null
 echo "make signoff: $(( ($(date +%s) - begin) / 60 )) min"
 if [ -s "$steps/failed" ]; then
   echo "make signoff: failed: $(tr '\n' ' ' < "$steps/failed")"

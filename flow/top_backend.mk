@@ -88,12 +88,17 @@ $(T)/eco_func.hash: $(T)/eco_shift.odb $(T)/eco_shift.spef flow/top/eco.tcl flow
 $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef &: $(T)/eco_func.hash
 	$(call run_log,$(TOP_BACKEND_ENV) MODE=func IN=$(T)/eco_shift.odb SPEF=$(T)/eco_shift.spef $(OPENROAD) flow/top/eco.tcl,$(T)/eco_func.log)
 
-$(T)/final.gds: $(T)/final.def $(TOP_SLICE_GDS)
+# The recipe takes the folder of final.def, so that an ECO layout is streamed as the release's is.
+define stream_top_gds
 	$(call run_log,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(T)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(T),$(T)/klayout_tech.log)
-	$(call run_log,GDS_ALLOW_EMPTY=fakeregfile_128x64 $(KLAYOUT) -rd design_name=srx_top -rd in_def=$(T)/final.def \
-	  -rd in_files="$(TOP_GDS_CELLS) $(TOP_SLICE_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(T)/final.gds \
-	  -rd tech_file=$(T)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,$(T)/gds.log)
+	  --output $(1)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(1),$(1)/klayout_tech.log)
+	$(call run_log,GDS_ALLOW_EMPTY=fakeregfile_128x64 $(KLAYOUT) -rd design_name=srx_top -rd in_def=$(1)/final.def \
+	  -rd in_files="$(TOP_GDS_CELLS) $(TOP_SLICE_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(1)/final.gds \
+	  -rd tech_file=$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,$(1)/gds.log)
+endef
+
+$(T)/final.gds: $(T)/final.def $(TOP_SLICE_GDS)
+	$(call stream_top_gds,$(T))
 
 # VIEWS FOR INTEGRATION
 # The abstract comes from the final database. Each corner's Liberty is written in an sta session of its own from

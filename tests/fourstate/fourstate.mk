@@ -2,12 +2,13 @@
 # Icarus reads the top's sources in the order of the design file, with a stand-in for the kit's clock gate.
 BUILD ?= build
 FOURSTATE := $(BUILD)/fourstate
-FOURSTATE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/srx_top.json'))['files']))")
+FOURSTATE_DESIGN ?= designs/srx_top.json
+FOURSTATE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(FOURSTATE_DESIGN)'))['files']))")
 FOURSTATE_SOURCES := tests/fourstate/icg_models.v tb/models/fakeregfile_128x64.sv $(FOURSTATE_RTL) tests/fourstate/srx_fourstate_tb.sv
 
 .PHONY: fourstate
 
-$(FOURSTATE)/sim: $(FOURSTATE_SOURCES) designs/srx_top.json
+$(FOURSTATE)/sim: $(FOURSTATE_SOURCES) $(FOURSTATE_DESIGN)
 	mkdir -p $(FOURSTATE)
 	iverilog -g2012 -gsupported-assertions -o $@ -s srx_fourstate_tb $(FOURSTATE_SOURCES) 2> $(FOURSTATE)/compile.log || { cat $(FOURSTATE)/compile.log; rm -f $@; exit 1; }
 
