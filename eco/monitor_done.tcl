@@ -10,9 +10,10 @@ report_timing_summary $out/${stage}_before.rpt
 
 # THE DONE REGISTER'S GATE
 # Synthesis made the done register's next state one AND of three terms: the restart register's inverted output,
-# the inverted dsp_reset (through its buffers) and the window end. The mend clears the register by reset alone,
-# so the restart input of that gate moves to the reset term's net, and the gate ANDs that term twice. No cell is
-# added, removed or moved.
+# the inverted dsp_reset (through its buffers) and the window end. The mend clears the register by reset alone, so
+# the restart input of that gate moves to the net of one of its other two inputs, and the gate ANDs that term
+# twice. Either net gives the same function; the one whose pins span the smaller box is taken, so that less wire
+# is routed again. No cell is added, removed or moved.
 proc only_inst {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -52,8 +53,22 @@ if {![string match AND3* $gate_master]} {
   error "$stage: the done register is driven by $gate_master, expected an AND3"
 }
 
+# Half the perimeter of the box around a net's pins, in database units
+proc pin_span {net} {
+  set x1 inf; set y1 inf; set x2 -inf; set y2 -inf
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  return [expr {($x2 - $x1) + ($y2 - $y1)}]
+}
+
 set restart_pin NULL
 set reset_net NULL
+set other_nets {}
 foreach iterm [$gate getITerms] {
   if {![$iterm isInputSignal]} {
     continue
@@ -62,22 +77,30 @@ foreach iterm [$gate getITerms] {
   set source [register_behind $net]
   if {$source eq $restart_register && [[[$net getFirstOutput] getMTerm] getName] eq "QN"} {
     set restart_pin $iterm
-  } elseif {$source eq $reset_register} {
+    continue
+  }
+  if {$source eq $reset_register} {
     set reset_net $net
   }
+  lappend other_nets $net
 }
-if {$restart_pin eq "NULL" || $reset_net eq "NULL"} {
-  error "$stage: [$gate getName] has no input from the restart register or none from dsp_reset"
+if {$restart_pin eq "NULL" || $reset_net eq "NULL" || [llength $other_nets] != 2} {
+  error "$stage: [$gate getName] has no input from the restart register, none from dsp_reset or not two others"
 }
 set restart_net [$restart_pin getNet]
+set target_net [lindex [lsort -command {apply {{a b} {expr {[pin_span $a] - [pin_span $b]}}}} $other_nets] 0]
+foreach net $other_nets {
+  puts "$stage: input net [$net getName]: [llength [$net getITerms]] pins over\
+    [format %.1f [expr {[pin_span $net] / double([$block getDbUnitsPerMicron])}]] um (half perimeter)"
+}
 puts "$stage: [$gate getName] ($gate_master) [[$restart_pin getMTerm] getName] moves from [$restart_net getName]\
-  to [$reset_net getName]"
+  to [$target_net getName]"
 
 # EDIT AND GLOBAL ROUTE
 global_route -start_incremental
 $restart_pin disconnect
-$restart_pin connect $reset_net
-foreach net [list $restart_net $reset_net] {
+$restart_pin connect $target_net
+foreach net [list $restart_net $target_net] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -126,15 +149,69 @@ define_from flow/top/eco.tcl {window_passes unrouted_nets route_window hold_guid
   route_in_window route_changes}
 
 # The release's procedure lets every net that lies wholly inside the window move to clear a marker, which moved 56
-# nets around the markers that were there before. Here only the two changed nets keep their guides, so that every
-# other wire stays as signed off.
+# nets around the markers that were there before. Here the first route moves only the two changed nets. If
+# markers on them remain, their wires are taken away again and routed once more, and then the nets that lie wholly
+# inside a box 2 um around those markers may move as well.
 rename hold_guides hold_guides_in_box
+set hold_box {0 0 0 0}
 proc hold_guides {box nets} {
-  return [hold_guides_in_box {0 0 0 0} $nets]
+  return [hold_guides_in_box $::hold_box $nets]
+}
+
+# The box around the markers in a report that touch one of the given nets, with a margin, or {} if none does
+proc marker_box {file names margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x1 inf; set y1 inf; set x2 -inf; set y2 -inf
+  set on_nets 0
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[string match *srcs:* $line]} {
+      set on_nets 0
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        if {$name in $names} {
+          set on_nets 1
+        }
+      }
+    } elseif {$on_nets && [regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line \
+        -> bx1 by1 bx2 by2]} {
+      set x1 [expr {min($x1, $bx1)}]
+      set y1 [expr {min($y1, $by1)}]
+      set x2 [expr {max($x2, $bx2)}]
+      set y2 [expr {max($y2, $by2)}]
+      set on_nets 0
+    }
+  }
+  close $handle
+  if {$x1 == inf} {
+    return {}
+  }
+  return [list [expr {round(($x1 - $margin) * $dbu)}] [expr {round(($y1 - $margin) * $dbu)}] \
+    [expr {round(($x2 + $margin) * $dbu)}] [expr {round(($y2 + $margin) * $dbu)}]]
 }
 
 set violations $out/${stage}_drc.rpt
+set changed_names [list [$restart_net getName] [$target_net getName]]
 set rerouted_markers [route_changes $stage [list $gate] 1]
+puts "$stage: route 1 (changed nets only): $rerouted_markers markers on the changed nets"
+set route_passes 1
+if {$rerouted_markers > 0} {
+  set ::hold_box [marker_box $violations $changed_names 2.0]
+  if {$::hold_box eq {}} {
+    error "$stage: $rerouted_markers markers on the changed nets, but none found in $violations"
+  }
+  file copy -force $violations $out/${stage}_drc_route_1.rpt
+  foreach net [list $restart_net $target_net] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "$stage: route 2 with the nets inside (%.2f %.2f) - (%.2f %.2f) free to move" \
+    {*}[lmap value $::hold_box {expr {$value / double($dbu)}}]]
+  set rerouted_markers [route_changes ${stage}_2 [list $gate] 0]
+  file rename -force $out/${stage}_2_drc.rpt $violations
+  set route_passes 2
+}
 set handle [open $violations]
 set markers [regexp -all -line {^violation type} [read $handle]]
 close $handle
@@ -143,7 +220,8 @@ global_connect
 
 set handle [open $out/${stage}_checks.rpt w]
 puts $handle "gate            [$gate getName] $gate_master"
-puts $handle "moved_pin       [[$restart_pin getMTerm] getName] [$restart_net getName] -> [$reset_net getName]"
+puts $handle "moved_pin       [[$restart_pin getMTerm] getName] [$restart_net getName] -> [$target_net getName]"
+puts $handle "routes          $route_passes"
 puts $handle "overflow        $overflow"
 puts $handle "drc_markers     $markers"
 puts $handle "drc_rerouted    $rerouted_markers"

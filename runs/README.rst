@@ -369,3 +369,12 @@ is the placed cell area with taps, without macros.
      - 0
      - 0 in sign-off's routing and deck checks at both levels
      - 3,939.3 (slice), 5,632.7 (top), sign-off
+   * - `eco_monitor_done <eco_monitor_done.rst>`_
+     - top, 2
+     - bench case of the window-done mend before (FAIL, 8 checks) and after (PASS); metal ECO on release 1.2's final top in three attempts (the second: frozen passed, 58 nets rerouted against at most 10); rebuild of release 1.2 on a new machine
+     - +10.2 (attempt 2, func SS)
+     - 0
+     - +5.0 (attempt 2, FF)
+     - 0
+     - 27 router markers, 0 on rerouted nets (attempt 2)
+     - not read

@@ -1,0 +1,127 @@
+ECO monitor_done: window-done event at an UPDATE's restart
+===========================================================
+
+Fault
+-----
+
+In ``srx_error_monitor`` the done register was cleared by ``reset`` and by
+``restart``. The sequencer's monitor restart comes 16 cycles after an
+UPDATE's switch, when ``class_valid`` holds word m_u+11. A window whose
+last word is m_u+11 therefore latched its sums and advanced ``MON_COUNT``,
+but its ``window_done`` pulse was dropped: bit 1 of ``IRQ_STATUS`` stayed
+clear and ``irq`` stayed low until the next window ended. The result
+registers and the count were right.
+
+The other event pulses of the top were read for the same pattern (an event
+suppressed by a restart or clear in the cycle in which it happens):
+``dd_entered``, ``load_finished``, ``snapshot_finished``, the elastic
+buffer's error edge, the status synchronizer's held events and pending
+flags, and the clear of ``IRQ_STATUS`` by a register write (which ORs the
+events of the same cycle). None is suppressed so; only the done register
+is mended. The slice's sources do not change.
+
+Mend and test
+-------------
+
+``eco/monitor_done.patch`` clears the done register by ``reset`` alone and
+adds a case to the bench's ``busy_windows`` run. Release 1.2's RTL stays in
+``rtl/`` as signed off; ``make eco-monitor-done-src`` applies the patch to
+a copy of ``rtl/`` and ``tb/`` in ``build/eco/monitor_done/src``, and
+``designs/srx_top_monitor_done.json`` names that copy.
+
+The case: 40 attempts, each a START with ``fec_freeze`` high, window
+lengths 327 and 328, offsets 0 and 16, the event of window 1 cleared, and
+an UPDATE written 36 to 27 words ahead of the end of window 2. Training X
+is a ramp, so that the sums of the restarted window tell from the
+registers which word it began with, and so whether the restart met the
+last word of window 2. Every window end that advances ``MON_COUNT`` must
+set bit 1 of ``IRQ_STATUS`` and raise ``irq``, and the run fails if no
+attempt met the last word. Sign-off's bench takes at most 12 runs, so the
+case is part of ``busy_windows`` rather than a run of its own.
+
+.. code-block:: text
+
+   signoff run ... --only lock,design,bench (Verilator 5.046, busy_windows seed 12), 2026-12-30
+   sources                                       result
+   release 1.2 RTL with the patch's bench part   BENCH FAIL busy_windows, 8 failed checks:
+                                                 "MON_WINDOW 328, offset 16, UPDATE at word 615,
+                                                 window 2: the window end that advanced MON_COUNT
+                                                 from 56 to 57 set no window done (IRQ_STATUS 0x00)"
+                                                 and "irq low after ..." for words 615 to 612
+   patched copy (srx_top_monitor_done)           bench 25 of 25 and coverage 3 of 3 passed;
+                                                 "40 attempts, 4 with the restart on the last word
+                                                 of window 2"
+
+In the session before, a sweep of seeds 1 to 16 over ``busy_windows``
+failed on every seed without the RTL part (4 to 8 failed checks each), and
+seeds 1 to 8 passed with it; that sweep's script and logs were not kept.
+The restart word m_u moves in steps of two words with a parity set by the
+offset, and ``clk_fab`` to ``clk_dsp`` (about 2 to 9) keeps the phase of
+the UPDATE's write, so window lengths 329, 331 and 333 were never hit;
+327 and 328 at offsets 0 and 16 are.
+
+The layout change
+-----------------
+
+Synthesis made the done register's next state one AND3 of the restart
+register's QN, the inverted reset (through its buffers) and the window end.
+``eco/monitor_done.tcl`` moves the gate's restart input to the net of one
+of its other two inputs (the one whose pins span the smaller box), so that
+the gate ANDs that term twice: no cell is added, removed, resized or moved.
+The two nets that change lose their wires and are routed in a window with
+the release ECO stage's procedures (read out of ``flow/top/eco.tcl``), with
+every other wire held.
+
+``signoff/srx_top_monitor_done.toml`` has the limits of ``srx_top``, a
+[frozen] table from the release's final database (ports, clock tree,
+placement, base layers, pins, pin order, outline and the layers V7, M8,
+V8 and M9 unchanged) and goals: no cell added, removed, resized or moved,
+and at most 10 nets rerouted.
+
+Earlier attempts
+~~~~~~~~~~~~~~~~
+
+On 2026-12-29, on release 1.2's final database of that day's build (the
+build folder did not survive the machine; the script was then at working
+versions between the ones below and the committed one, which moved the
+restart input to the reset term's net):
+
+.. code-block:: text
+
+   attempt  route                                          result
+   1        detailed route over the whole die              stopped in its first pass after 27 min, over 113
+                                                           markers that no change caused
+   2        window 92.3 x 13.1 um at (8.6, 96.9), every    passes 89, 34, 27, 27 markers, 0 on the rerouted
+            net wholly inside it free to move (3,190)      nets; 27 left (metal spacing, the type that a fresh
+                                                           read of the release shows); SS setup +10.2 ps,
+                                                           FF hold +5.0 ps, 38,432 cells. signoff --only
+                                                           frozen,goals: frozen 11 of 11 passed, cells_* 0,
+                                                           nets_rerouted 58 against at most 10: FAIL
+   3        same window, only the two changed nets free    passes 88, 73, 73 markers, 4 of them on the changed
+                                                           nets; the fourth pass had not ended when the
+                                                           session stopped
+
+The committed script routes the changed nets alone first (attempt 3), and
+if markers on them remain, routes them again with the nets wholly inside a
+box 2 um around those markers free to move.
+
+Rebuild of release 1.2
+----------------------
+
+The machine of 2026-12-29 was replaced, and with it the build folder. The
+release's layouts were rebuilt from the committed files with the
+release's command and thread counts (``THREADS=14 BACKEND_THREADS=14
+TOP_BACKEND_THREADS=14``) at 46cb07d, whose RTL, constraints and flow are
+release 1.2's:
+
+.. code-block:: text
+
+   step            start   minutes  result
+   slice-backend   01:24   48       synthesis to GDS, views, scan bench 2 of 2; SS setup +7.6 ps,
+                                    FF hold +13.8 ps (the stage's own report)
+   slice-handoff   02:12   12       written, its sessions passed
+   signoff-slice   02:24   15       signoff run signoff/srx_slice.toml -j 4: SIGNOFF PASS srx_slice, 28 passed;
+                                    every figure equal to release 1.2's row in runs/signoff.csv at the digits
+                                    shown (setup_slack_ns=0.003785 hold_slack_ns=0.010712 synth_cells=28082
+                                    wire_length_um=1.3037e+05 power_mw=9.9542)
+   top-backend     02:17            synthesis 33,330 cells, as release 1.2

@@ -14,33 +14,37 @@ sequencer, the AHB-Lite register port, four SRAMs and the clock trunk.
 
 ## Status
 
-Release 1.2 is signed off at both levels, with the current RTL. It was
-built by `make signoff` on 14 threads from a clean checkout with `build/`
-empty, in two runs in the same folder: the first, at a97e09f, was stopped
-during the top's functional-mode ECO when its session ended; the second,
-at 51b9fc2 (same RTL, constraints and flow), reused the finished stages by
-their content hashes and passed every step, the project's own checks
-included (`runs/taps4_snapshots.rst`, release note in
-`doc/release_1_2.rst`). On its layouts `signoff run
-signoff/srx_slice.toml --release` and `signoff run signoff/srx_top.toml
---release` at 51b9fc2 each gave **SIGNOFF PASS** (28 and 30 checks
-passed), as did the `--record` runs of `make signoff` (27 and 29, with
-`record` writing only), and no sign-off item is pending.
+**The current RTL is not signed off.** It is release 1.2's RTL with one
+mend: a window of the error monitor that ends in the cycle of an UPDATE's
+restart now raises its window-done event (`IRQ_STATUS` bit 1, `irq`), as
+every other window end does. The mend and its bench case are
+`eco/monitor_done.patch`, which `make` applies to a copy of `rtl/` and
+`tb/`; `rtl/` stays as release 1.2 signed it off, so that its layouts
+rebuild. On the patched copy, sign-off's bench (25 of 25, the case in
+`busy_windows`) and coverage pass; without the RTL part the same bench
+fails `busy_windows` with 8 failed checks (`runs/eco_monitor_done.rst`).
+The layout change is a metal ECO on the top's final database
+(`eco/monitor_done.tcl`, one gate input moved, no cell changed), signed
+off with its own configuration `signoff/srx_top_monitor_done.toml`; that
+layout is not finished, so the ECO has no sign-off yet.
 
-Release 1.2 differs from release 1.1 only in the RTL's snapshot read at
-`TAPS` 4 (a97e09f; `doc/release_1_2.rst`). At `TAPS` 2 the top's synthesis
-netlist is byte-identical to release 1.1's, and sign-off's recorded
-figures of both levels equal release 1.1's. Release 1.1 stays buildable
+The last finished layouts are release 1.2's, of 51b9fc2: `make signoff`
+from a clean checkout passed every step, and `signoff run
+signoff/srx_slice.toml --release` and `signoff run signoff/srx_top.toml
+--release` each gave **SIGNOFF PASS** (28 and 30 checks passed;
+`runs/taps4_snapshots.rst`, release note in `doc/release_1_2.rst`). The
+slice's sources do not change with the mend. Release 1.1 stays buildable
 from 0399a77 and release 1.0 from 957a626.
 
-The figures in the table come from release 1.2: sign-off's from its
-`--release` runs at 51b9fc2, and those of the own checks from `make
-signoff`'s `checks` step at 51b9fc2.
+The figures in the table come from release 1.2 at 51b9fc2: sign-off's from
+its `--release` runs, and those of the own checks from `make signoff`'s
+`checks` step. None is of the ECO layout.
 
 | target | limit | measured |
 |---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2, `--record` and `--release`), setup +3.8 ps (SS), hold +10.7 ps (FF) |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2, `--record` and `--release`), setup +9.9 ps (SS), hold +5.0 ps (FF) |
+| top sign-off of the current RTL (ECO layout) | SIGNOFF PASS | not run: the ECO layout is not finished |
 | uncertainty, OCV | 27 ps setup, 10 ps hold, 5% | applied in every constraint file and in sign-off; slice views' arcs derated 0.895 and 1.110 by the slice's measured clock spread |
 | FEC ports | 578 ps out; freeze in 578 ps max, 50 ps min | met in sign-off's slack, both modes |
 | samples | 400 ps max, 89 ps min from clk_adc at the port | met in sign-off's slack of both levels |
@@ -74,6 +78,12 @@ only).
 
 ### Closed
 
+- Error monitor: the window-done event of a window that ends in the
+  cycle of an UPDATE's restart is no longer dropped
+  (`eco/monitor_done.patch`); the bench case in `busy_windows` fails
+  without the RTL part (8 failed checks at seed 12) and passes with it.
+  The other event pulses of the top were read for the same pattern and
+  none has it (`runs/eco_monitor_done.rst`).
 - Release 1.2 (51b9fc2, `runs/taps4_snapshots.rst`): both levels'
   `--release` runs SIGNOFF PASS on the layouts of `make signoff` from a
   clean checkout, and every step of that `make signoff` passed, the own
@@ -122,6 +132,18 @@ only).
 
 ### Open
 
+- The mend's layout: the ECO on the top's final database is not
+  finished, so the current RTL has no sign-off. Earlier attempts routed
+  the change with every sign-off figure in range but moved 58 nets
+  against the goal of at most 10, or left 4 markers on the changed nets;
+  the committed script routes the changed nets alone and then frees only
+  the nets around any marker left on them, and has not yet run
+  (`runs/eco_monitor_done.rst`). The machine that held release 1.2's
+  build was replaced; the rebuild from the committed files is under way
+  (the slice's sign-off figures came out equal to release 1.2's).
+- The ECO session's routed-timing report repeats the lines of the
+  release's finish and ECO stages rather than sharing them, because a
+  change to those stages' files would make `make` run them again.
 - Release 1.2's `make signoff` ran in two parts (the first stopped with
   its session during the top's functional-mode ECO); no single
   uninterrupted run from an empty `build/` has been made at 51b9fc2. On
@@ -179,8 +201,9 @@ counts as signed off.
 ## Building and testing
 
 ```
-make signoff                # both levels to GDS and hand-off views, the sign-off command on each,
-                            # the scan shift benches and the project's own checks
+make signoff                # both levels to GDS and hand-off views, the top's ECO layout, the sign-off
+                            # command on the slice and on the ECO layout, the scan shift benches and the
+                            # project's own checks on the ECO layout
 make slice-backend          # slice: synthesis to GDS, views and its scan shift bench
 make top-backend            # top: synthesis to GDS (with the ECO stage), views and hand-off in build/top/handoff
 make handoff                # both levels: GDS, LEF, Liberty (SS, TT, FF; the top's with an early Liberty for
@@ -190,11 +213,19 @@ make checks                 # own checks on the final databases (flat timing, cl
 make checks-selftest        # each own check on a bad input, where it must fail
 make reports-record         # copies the clock and gate-enable reports into runs/reports/
 make top-scan-sim           # shift through all 18 chains of both levels' final netlists
+make eco-monitor-done-src   # the patched copy of rtl/ and tb/ (eco/monitor_done.patch) in build/eco/monitor_done/src
+make eco-monitor-done       # the ECO on the top's final database: layout, GDS, views and hand-off in
+                            # build/eco/monitor_done
+make eco-monitor-done-signoff
+                            # signoff run signoff/srx_top_monitor_done.toml on the ECO layout
+make eco-monitor-done-check-sessions eco-monitor-done-checks
+                            # the own checks on the ECO layout
 make mutant-proofs -j3      # equivalence proofs of the surviving mutants (about 7 minutes)
 make -f tests/taps/taps.mk taps-bench
                             # the bench's snapshot run at TAPS 4 (TAPS=3 for 3), from a copy of srx_pkg
-bash .ci/run                # the test command: model tests, bench and mutants, four-state run, bench at
-                            # TAPS 4, slice flow through global placement, early sign-off, floorplan check
+bash .ci/run                # the test command: model tests, bench and mutants, the patched copy's bench
+                            # and coverage, four-state run, bench at TAPS 4, slice flow through global
+                            # placement, early sign-off, floorplan check
 ```
 
 Build products go to `build/`, which is never committed. The slice's back
@@ -202,8 +233,9 @@ end runs on four threads (`BACKEND_THREADS`), the top's on 14
 (`TOP_BACKEND_THREADS`), the top's sign-off run on 10 jobs
 (`SIGNOFF_JOBS`) and the slice's on 4 (`SLICE_SIGNOFF_JOBS`). `make
 signoff` runs the slice's hand-off and sign-off beside the top's back end,
-and the top's sign-off beside the scan benches and the checks' timing
-sessions, with each step's log in `build/steps/`. Releases 1.0, 1.1 and
+and, after the top's ECO layout, its sign-off beside the scan benches and
+the checks' timing sessions, with each step's log in `build/steps/`; `make
+signoff-top` signs off release 1.2's top layout (`build/top`). Releases 1.0, 1.1 and
 1.2 were built with `make signoff THREADS=14 BACKEND_THREADS=14
 TOP_BACKEND_THREADS=14 SIGNOFF_FLAGS=--record`, and their `--release`
 runs with `signoff run signoff/<level>.toml --release --out
