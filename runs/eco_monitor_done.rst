@@ -52,6 +52,21 @@ case is part of ``busy_windows`` rather than a run of its own.
                                                  "40 attempts, 4 with the restart on the last word
                                                  of window 2"
 
+At ``TAPS`` 4, ``make -f tests/taps/taps.mk taps-bench
+TAPS_RUNS=busy_windows:12`` in two scratch clones of 46cb07d, one with the
+patch's bench part and one with the whole patch applied to ``rtl/`` and
+``tb/`` (2026-12-30):
+
+.. code-block:: text
+
+   sources                                       result
+   release 1.2 RTL with the patch's bench part   TAPS 4 busy_windows: FAIL, BENCH FAIL busy_windows: 8 failed
+                                                 checks ("MON_WINDOW 327, offset 16, UPDATE at word 614,
+                                                 window 2: the window end that advanced MON_COUNT from 40
+                                                 to 41 set no window done (IRQ_STATUS 0x00)", words 614
+                                                 to 611)
+   whole patch                                   TAPS 4 busy_windows: pass
+
 In the session before, a sweep of seeds 1 to 16 over ``busy_windows``
 failed on every seed without the RTL part (4 to 8 failed checks each), and
 seeds 1 to 8 passed with it; that sweep's script and logs were not kept.

@@ -81,7 +81,8 @@ only).
 - Error monitor: the window-done event of a window that ends in the
   cycle of an UPDATE's restart is no longer dropped
   (`eco/monitor_done.patch`); the bench case in `busy_windows` fails
-  without the RTL part (8 failed checks at seed 12) and passes with it.
+  without the RTL part (8 failed checks at seed 12, at `TAPS` 2 and 4)
+  and passes with it.
   The other event pulses of the top were read for the same pattern and
   none has it (`runs/eco_monitor_done.rst`).
 - Release 1.2 (51b9fc2, `runs/taps4_snapshots.rst`): both levels'
