@@ -263,9 +263,12 @@ slice-orfs-count top-orfs-count:
 # LAYOUT PICTURES
 # The non-interactive renderer writes JPEG only, so the picture is converted afterwards. The renderer leaves out
 # cells that are smaller than a pixel, so the top is drawn at 1,400 pixels and scaled down to 900.
+# PICTURE_AREA (x1 y1 x2 y2 in um) draws a part of the layout only.
 PICTURE_PIXELS ?= 480
+PICTURE_AREA ?=
 %.png: %.odb flow/picture.tcl
 	$(call run_log,QT_QPA_PLATFORM=offscreen DESIGN=picture OUT=$(@D) THREADS=$(THREADS) IN=$< PIXELS=$(PICTURE_PIXELS) \
+	  AREA="$(PICTURE_AREA)" \
 	  PICTURE=$(abspath $*.jpg) $(OPENROAD) flow/picture.tcl,$*.picture.log)
 	@convert $*.jpg -resize '900x>' -colors 32 $@
 

@@ -9,5 +9,11 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-set height [expr {[[[ord::get_db_block] getBBox] getDY] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-save_image -resolution [expr {$height / $::env(PIXELS)}] $::env(PICTURE)
+# AREA (x1 y1 x2 y2 in um), if set, draws that part of the layout alone, PIXELS high.
+if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+  lassign $::env(AREA) x1 y1 x2 y2
+  save_image -area [list $x1 $y1 $x2 $y2] -resolution [expr {($y2 - $y1) / double($::env(PIXELS))}] $::env(PICTURE)
+} else {
+  set height [expr {[[[ord::get_db_block] getBBox] getDY] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  save_image -resolution [expr {$height / $::env(PIXELS)}] $::env(PICTURE)
+}

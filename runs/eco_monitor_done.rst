@@ -139,4 +139,62 @@ release 1.2's:
                                     every figure equal to release 1.2's row in runs/signoff.csv at the digits
                                     shown (setup_slack_ns=0.003785 hold_slack_ns=0.010712 synth_cells=28082
                                     wire_length_um=1.3037e+05 power_mw=9.9542)
-   top-backend     02:17            synthesis 33,330 cells, as release 1.2
+   top-backend     02:17   176      every stage gave release 1.2's figures:
+     synthesis             1        33,330 cells
+     floorplan to trunk    8
+     tree, shift hold      14
+     route                 39       global route 0 overflow, detailed route 0 violations
+     finish                47       attempt 1 stopped on DRT-1231 (u_control.u_train_ref.fifo_x[3][29] D),
+                                    attempt 2 routed; SS setup +5.7 ps, FF hold +2.3 ps
+     ECO shift             29       49 hold and 6 slew buffers, 13 scan clock delay buffers removed,
+                                    38,429 cells
+     ECO func              16       5 threshold swaps kept, 3 cells; 22 nets routed in a window of
+                                    316.9 x 22.8 um; SS setup +9.9 ps, hold +16.4 ps; FF hold +5.0 ps
+     GDS, views, hand-off  22       written, its sessions passed
+
+ECO on the rebuilt release
+--------------------------
+
+``make build/eco/monitor_done/final.odb THREADS=14 BACKEND_THREADS=14
+TOP_BACKEND_THREADS=14`` at 73555f5, 04:53 to 05:00 (7 minutes), on the
+final database above:
+
+.. code-block:: text
+
+   monitor_done: input net net5553: 8 pins over 89.4 um (half perimeter)
+   monitor_done: input net net3702: 6 pins over 45.3 um (half perimeter)
+   monitor_done: _40391_ (AND3x1_ASAP7_75t_R) A moves from _01220_ to net3702
+   monitor_done: 0 overflow markers after the incremental global route
+   monitor_done: 2 nets routed in a window of 51.3 x 19.9 um at (49.6 96.9), 2 nets may move
+   window pass 1: 37 markers, 37 on nets that may move, 37 on nets routed again
+   window pass 2: 23 markers, 0 on nets that may move, 0 on nets routed again
+   monitor_done: route 1 (changed nets only): 0 markers on the changed nets
+
+   monitor_done_checks.rpt
+   gate            _40391_ AND3x1_ASAP7_75t_R
+   moved_pin       A _01220_ -> net3702
+   routes          1
+   overflow        0
+   drc_markers     23          (all Metal Spacing, none on a changed net)
+   drc_rerouted    0
+
+   final_timing.rpt (session before the edit: the same figures)
+   SS  setup_wns_ps     9.9  setup_tns_ps      0.0  hold_wns_ps    16.4  hold_tns_ps      0.0
+   FF  setup_wns_ps   153.0  setup_tns_ps      0.0  hold_wns_ps     5.0  hold_tns_ps      0.0
+
+   monitor_done_gate_paths.rpt, through the gate's output into the done register
+   min (FF)  from u_control.u_error_monitor.window_position[15]   slack  98.1 ps
+   max (SS)  from u_control.monitor_window[0]                      slack 246.1 ps
+
+   final.rpt: cells 38432; final_electrical.rpt: no violator
+
+The second route was not needed. The 23 markers are the router's reading
+of wires that the release left as they were; sign-off's routing and deck
+checks judge the layout.
+
+.. image:: eco_monitor_done_top.png
+
+.. image:: eco_monitor_done_gate_area.png
+
+The second picture is the route window, 49.6 to 100.9 um by 96.9 to
+116.8 um; the moved pin's gate sits at (60.2, 105.3).
