@@ -198,3 +198,27 @@ checks judge the layout.
 
 The second picture is the route window, 49.6 to 100.9 um by 96.9 to
 116.8 um; the moved pin's gate sits at (60.2, 105.3).
+
+Sign-off of the ECO layout
+--------------------------
+
+.. code-block:: text
+
+   signoff run signoff/srx_top_monitor_done.toml --release -j 10 --out build/signoff_release/srx_top-monitor_done
+   (clone of 73555f5 under /work, build/ linked to the build above, started 05:19)
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  goals        6 of 7 items passed
+           fail nets_rerouted: 21 (at most 10)
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for srx_top-monitor_done: run once with --record, and commit it
+   figures: synth_cells=32911 cell_area_um2=5632.7 wire_length_um=5.0446e+05 power_mw=122.53
+            setup_slack_ns=0.009934 hold_slack_ns=0.004988 timed_endpoints=27642
+   SIGNOFF FAIL srx_top-monitor_done (not signed off): 29 passed; failed: goals, record;
+   not applicable: antenna, rebuilt, faults
+
+The script routed 2 nets from scratch, but sign-off counts 21 nets whose
+wiring differs from the release's. Which 21 these are, and why the router
+changed them, was not read. The goal stays at 10. Not run on this layout: a
+``--record`` run, the own checks, the scan shift benches.

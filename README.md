@@ -24,9 +24,15 @@ rebuild. On the patched copy, sign-off's bench (25 of 25, the case in
 `busy_windows`) and coverage pass; without the RTL part the same bench
 fails `busy_windows` with 8 failed checks (`runs/eco_monitor_done.rst`).
 The layout change is a metal ECO on the top's final database
-(`eco/monitor_done.tcl`, one gate input moved, no cell changed), signed
-off with its own configuration `signoff/srx_top_monitor_done.toml`; that
-layout is not finished, so the ECO has no sign-off yet.
+(`eco/monitor_done.tcl`, one gate input moved, no cell changed), judged by
+its own configuration `signoff/srx_top_monitor_done.toml`. At 73555f5,
+`signoff run signoff/srx_top_monitor_done.toml --release` on that layout
+gave **SIGNOFF FAIL**: 29 checks passed (equivalence with the patched
+RTL, frozen, drc, slack: setup +9.9 ps, hold +5.0 ps among them), and two
+failed: the goal `nets_rerouted` (21 against at most 10; the script routed
+two nets, and which others changed was not read) and `record` (no row
+for the configuration in `runs/signoff.csv`, as no `--record` run was
+made).
 
 The last finished layouts are release 1.2's, of 51b9fc2: `make signoff`
 from a clean checkout passed every step, and `signoff run
@@ -44,7 +50,7 @@ its `--release` runs, and those of the own checks from `make signoff`'s
 |---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2, `--record` and `--release`), setup +3.8 ps (SS), hold +10.7 ps (FF) |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2, `--record` and `--release`), setup +9.9 ps (SS), hold +5.0 ps (FF) |
-| top sign-off of the current RTL (ECO layout) | SIGNOFF PASS | not run: the ECO layout is not finished |
+| top sign-off of the current RTL (ECO layout) | SIGNOFF PASS | SIGNOFF FAIL at 73555f5 (`--release`): 29 passed, `goals` failed (nets_rerouted 21, at most 10), `record` failed (no `--record` row); setup +9.9 ps (SS), hold +5.0 ps (FF) |
 | uncertainty, OCV | 27 ps setup, 10 ps hold, 5% | applied in every constraint file and in sign-off; slice views' arcs derated 0.895 and 1.110 by the slice's measured clock spread |
 | FEC ports | 578 ps out; freeze in 578 ps max, 50 ps min | met in sign-off's slack, both modes |
 | samples | 400 ps max, 89 ps min from clk_adc at the port | met in sign-off's slack of both levels |
@@ -133,15 +139,13 @@ only).
 
 ### Open
 
-- The mend's layout: the ECO on the top's final database is not
-  finished, so the current RTL has no sign-off. Earlier attempts routed
-  the change with every sign-off figure in range but moved 58 nets
-  against the goal of at most 10, or left 4 markers on the changed nets;
-  the committed script routes the changed nets alone and then frees only
-  the nets around any marker left on them, and has not yet run
-  (`runs/eco_monitor_done.rst`). The machine that held release 1.2's
-  build was replaced; the rebuild from the committed files is under way
-  (the slice's sign-off figures came out equal to release 1.2's).
+- The mend's layout: the ECO layout exists (release 1.2 rebuilt from
+  the committed files on a new machine, every stage with release 1.2's
+  figures, then the ECO: 2 nets routed in a window, 0 router markers on
+  them), but its sign-off fails on the goal of at most 10 rerouted nets
+  (21) and on the missing `--record` row, so the current RTL is not
+  signed off. Not yet run on the ECO layout: `--record`, the own checks
+  and the scan shift benches (`runs/eco_monitor_done.rst`).
 - The ECO session's routed-timing report repeats the lines of the
   release's finish and ECO stages rather than sharing them, because a
   change to those stages' files would make `make` run them again.
