@@ -125,24 +125,25 @@ threads, 2026-12-31; the script was not kept):
    nets whose wire differs from before: 2 (the changed nets); 185 s
    the same wires with one path moved 0.036 um: check 21 markers, 6 on the changed nets
 
-Trial on the top's routed database
-----------------------------------
+On the release's final top
+--------------------------
 
-The release's final top database was not at hand: on this machine (Intel
-Xeon at 2.0 GHz, 15 cores) the rebuild from the committed files at
-5b0bba0 (release 1.2's RTL, constraints and flow), with ``THREADS=14
-BACKEND_THREADS=14 TOP_BACKEND_THREADS=14``,
-took 102 minutes for ``make slice-backend`` (02:13 to 03:55; its scan
-bench 2 of 2) and 107 minutes for the top from synthesis to the end of
-its route stage (03:57 to 05:44; detailed route 0 violations in its last
-pass); its finish and ECO stages had not ended when this record was
-written. The ECO script was therefore run on the top's route-stage
-database and parasitics, with the ECO scripts of c961083, by hand, on two
-threads beside the rebuild (2026-12-31, 05:46 to 05:54)::
+The release's layouts were rebuilt from the committed files at 5b0bba0
+(release 1.2's RTL, constraints and flow; the ECO files of this commit do
+not enter them) on this machine (Intel Xeon at 2.0 GHz, 15 cores), with
+``THREADS=14 BACKEND_THREADS=14 TOP_BACKEND_THREADS=14``, in two sessions:
+``make slice-backend`` 102 minutes; the top from synthesis to the end of
+its route stage 107 minutes; ``make top-backend`` resumed from the finish
+stage on 2026-12-31 at 08:45 and ended at 13:10 (finish: attempt 1 stopped
+on DRT-1231 at ``u_control.u_train_ref.fifo_x[3][29]`` D, attempt 2 routed
+with 0 violations; ECO shift 10:37 to 11:34; ECO func 11:34 to 12:16;
+GDS, views and hand-off to 13:10). The final top reads setup +9.9 ps (SS)
+and hold +5.0 ps (FF), release 1.2's figures. Beside it, ``make
+slice-handoff`` passed and ``make signoff-slice`` (``-j 2``) gave
+``SIGNOFF PASS srx_slice: 28 passed``.
 
-   DESIGN=srx_top OUT=build/trial/monitor_done THREADS=2 TOP_LAYER=M7 SDC=constraints/srx_top.func.sdc
-   SLICE_VIEWS=build/top/slice_views SLICE_HOLD_DERATE=0.895 IN=build/top/route.odb SPEF=build/top/route.spef
-   openroad -exit -no_init eco/monitor_done.tcl
+``make build/eco/monitor_done/final.odb`` with the same thread counts
+(13:10 to 13:18), then the GDS and the patched sources' synthesis:
 
 .. code-block:: text
 
@@ -150,54 +151,62 @@ threads beside the rebuild (2026-12-31, 05:46 to 05:54)::
    monitor_done: input net net3702: 6 pins over 45.3 um (half perimeter)
    monitor_done: _40391_ (AND3x1_ASAP7_75t_R) A moves from _01220_ to net3702
    monitor_done: 0 overflow markers after the incremental global route
-   held route: 40632 nets held with 844601 shapes as special wires          (scratch session)
+   held route: 40686 nets held with 843152 shapes as special wires          (scratch session)
    held route: 2 nets routed in a window of 51.3 x 19.9 um at (49.6 96.9)
-   window pass 1: 8 markers, 8 on nets that may move, 8 on nets routed again
-   window pass 2: 0 markers, 0 on nets that may move, 0 on nets routed again
-   held route: round 1, 40632 nets held, 0 router markers on the changed nets; check: 19 markers,
+   held route: round 1, 40686 nets held, 0 router markers on the changed nets; check: 47 markers,
+               1 on the changed nets (corner spacing on M3 between _01220_ and clknet_3_4_0__27435_)
+   held route: round 2, 40686 nets held, 0 router markers on the changed nets; check: 46 markers,
                0 on the changed nets
 
    monitor_done_checks.rpt
    gate            _40391_ AND3x1_ASAP7_75t_R
    moved_pin       A _01220_ -> net3702
    overflow        0
-   held_nets       40632
-   rounds          1
-   blockages       0
+   held_nets       40686
+   rounds          2
+   blockages       1
    route_markers   0
-   check_markers   19
+   check_markers   46
    check_changed   0
 
-   timing before the edit and final_timing.rpt after it: the same figures (route stage, before
-   the finish stage's repair)
-   SS  setup_wns_ps   -18.1  setup_tns_ps   -173.5  hold_wns_ps    16.7  hold_tns_ps      0.0
-   FF  setup_wns_ps   152.5  setup_tns_ps      0.0  hold_wns_ps     1.3  hold_tns_ps      0.0
+   timing before the edit (monitor_done_before.rpt) and after it (final_timing.rpt): the same
+   SS  setup_wns_ps     9.9  setup_tns_ps      0.0  hold_wns_ps    16.4  hold_tns_ps      0.0
+   FF  setup_wns_ps   153.0  setup_tns_ps      0.0  hold_wns_ps     5.0  hold_tns_ps      0.0
 
-The 19 markers of the check lie between nets that the ECO did not touch
-(7 corner spacing, 9 end-of-line keep-out, 3 metal spacing).
+The 46 markers of the router's check in the window lie between nets that
+the ECO did not touch (27 end-of-line keep-out, 9 metal spacing, 7 corner
+spacing, 3 end-of-line spacing). The router's check was not run on the
+window of the database before the edit, so how many of them it shows there
+was not measured; sign-off's routing and deck checks judge the layout.
 
-``signoff run`` on a copy of ``signoff/srx_top_monitor_done.toml`` whose
-[frozen] start is the route-stage database and whose layout is the trial's
-(``--only frozen,goals -j 2``, in the build folder, not committed):
+``signoff run signoff/srx_top_monitor_done.toml --only frozen,goals -j 4
+--out build/signoff/eco_fg`` on the ECO layout (13:35 to 13:40):
 
 .. code-block:: text
 
-   PASS  frozen       11 of 11 items passed, 121 s
-   ERROR goals        5 of 7 items passed
+   PASS  frozen       11 of 11 items passed, 262 s
+   ERROR goals        5 of 7 items passed, 0 s
          (bench_fec_symbols_per_cycle and die_area_um2: no figure under --only)
    figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 2
 
 .. image:: eco_monitor_done_gate_area.png
 
-The picture is the route window of the trial, 49.6 to 100.9 um by 96.9 to
-116.8 um; the moved pin's gate sits at (60.2, 105.3).
+The picture is the route window on the ECO layout, 49.6 to 100.9 um by
+96.9 to 116.8 um; the moved pin's gate sits at (60.2, 105.3).
+
+Before the final database was at hand, the script of c961083 was run on
+the top's route-stage database (2 threads, 8 minutes): 1 round, 19
+markers in the window, none on the changed nets, and ``--only
+frozen,goals`` on a copy of the configuration with that database as start
+measured nets_rerouted 2 and frozen 11 of 11 passed.
+
+PARTIAL_RESULTS
 
 Not run
 -------
 
-The ECO on the release's final top database, its views and hand-off, and
-sign-off of the ECO layout (``make eco-monitor-done``, ``make
-eco-monitor-done-signoff``, a ``--record`` and a ``--release`` run), the own
-checks and the scan shift benches on it. The route-stage trial shows the
-script's behaviour on the top; the final database differs from it by the
-finish and ECO stages (hold and slew buffers, threshold swaps).
+The whole sign-off of the ECO layout (``make eco-monitor-done-signoff``,
+a ``--record`` and a ``--release`` run), the ECO layout's views and
+hand-off (``make eco-monitor-done``), the own checks and the scan shift
+benches on it. On this machine the top's sign-off takes longer than was
+left in the working session after the rebuild.

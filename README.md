@@ -27,13 +27,13 @@ The layout change is a metal ECO on the top's final database
 (`eco/monitor_done.tcl`, one gate input moved, no cell changed), judged by
 its own configuration `signoff/srx_top_monitor_done.toml`. The script
 routes the two changed nets with every other net held
-(`eco/held_route.tcl`). It has not yet been run on the release's final
-top, so **the ECO layout's sign-off has not been run with it**. On the
-top's route-stage database, as a trial with the script of c961083
-(`runs/eco_monitor_done.rst`),
-`signoff run --only frozen,goals` on a copy of the configuration measured
-2 nets rerouted and no cell added, removed, resized or moved, with
-[frozen] passed.
+(`eco/held_route.tcl`). Run on release 1.2's final top, rebuilt from the
+committed files, it changed the wires of those 2 nets only, and `signoff
+run signoff/srx_top_monitor_done.toml --only frozen,goals` measured 2 nets
+rerouted (at most 10) and no cell added, removed, resized or moved, with
+[frozen] passed (`runs/eco_monitor_done.rst`). **The ECO layout's whole
+sign-off has not been run**, nor its `--record` and `--release` runs, so
+the current RTL is not signed off.
 
 The last finished layouts are release 1.2's, of 51b9fc2: `make signoff`
 from a clean checkout passed every step, and `signoff run
@@ -51,7 +51,7 @@ its `--release` runs, and those of the own checks from `make signoff`'s
 |---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2, `--record` and `--release`), setup +3.8 ps (SS), hold +10.7 ps (FF) |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2, `--record` and `--release`), setup +9.9 ps (SS), hold +5.0 ps (FF) |
-| top sign-off of the current RTL (ECO layout) | SIGNOFF PASS | not run with the current ECO script; its trial on the route-stage top: nets_rerouted 2 (at most 10), frozen passed |
+| top sign-off of the current RTL (ECO layout) | SIGNOFF PASS | whole run not made; on the ECO of the rebuilt final top, `--only frozen,goals`: nets_rerouted 2 (at most 10), cells added, removed, resized, moved 0, frozen 11 of 11 passed PARTIAL_ROW |
 | uncertainty, OCV | 27 ps setup, 10 ps hold, 5% | applied in every constraint file and in sign-off; slice views' arcs derated 0.895 and 1.110 by the slice's measured clock spread |
 | FEC ports | 578 ps out; freeze in 578 ps max, 50 ps min | met in sign-off's slack, both modes |
 | samples | 400 ps max, 89 ps min from clk_adc at the port | met in sign-off's slack of both levels |
@@ -140,15 +140,14 @@ only).
 
 ### Open
 
-- The mend's layout: the ECO on the release's final top, its views and
-  hand-off, and its sign-off (`make eco-monitor-done`, `make
-  eco-monitor-done-signoff`, a `--record` and a `--release` run), the own
-  checks and the scan shift benches on it have not been run with the
-  current script, so the current RTL is not signed off. On this machine
-  the rebuild of release 1.2's layouts takes longer than a working
-  session (the slice's back end 102 minutes, the top to the end of its
-  route stage 107 more); the route-stage trial stands in for the top's
-  behaviour (`runs/eco_monitor_done.rst`).
+- The mend's layout: the ECO has been run on release 1.2's final top
+  (rebuilt from the committed files), but its views and hand-off (`make
+  eco-monitor-done`), its whole sign-off (`make eco-monitor-done-signoff`,
+  a `--record` and a `--release` run), the own checks and the scan shift
+  benches on it have not been run, so the current RTL is not signed off.
+  On this machine the rebuild of release 1.2's layouts took two working
+  sessions (the slice's back end 102 minutes, the top 107 minutes to its
+  route stage and 265 more to its hand-off).
 - The held route's check runs the router's own check on the ECO's
   window only; the rest of the layout is left to sign-off's routing and
   deck checks. The procedure's trial on the slice was run by hand and its
