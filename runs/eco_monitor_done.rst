@@ -200,13 +200,27 @@ markers in the window, none on the changed nets, and ``--only
 frozen,goals`` on a copy of the configuration with that database as start
 measured nets_rerouted 2 and frozen 11 of 11 passed.
 
-PARTIAL_RESULTS
+``signoff run signoff/srx_top_monitor_done.toml --only routing,slack,equiv
+-j 8 --out build/signoff/eco_part`` on the ECO layout (13:41 to 13:56):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 74 s
+         note: compared only with scan_en = 0, test_mode = 0
+   PASS  slack        36 of 36 items passed, 360 s
+         note: paths that touch fakeregfile_128x64 are estimates: the timing views are typical only
+         note: timed by the project's Liberty views as given, not flat: srx_slice
+   PASS  routing      6 of 6 items passed, 643 s
+         note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   figures: wire_length_um=5.0446e+05 setup_slack_ns=0.009933 hold_slack_ns=0.004989
+   SIGNOFF PARTIAL srx_top-monitor_done (not signed off): 3 passed
 
 Not run
 -------
 
 The whole sign-off of the ECO layout (``make eco-monitor-done-signoff``,
-a ``--record`` and a ``--release`` run), the ECO layout's views and
+a ``--record`` and a ``--release`` run; of its checks only frozen, goals,
+equiv, slack and routing were run, above), the ECO layout's views and
 hand-off (``make eco-monitor-done``), the own checks and the scan shift
 benches on it. On this machine the top's sign-off takes longer than was
 left in the working session after the rebuild.

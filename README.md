@@ -31,7 +31,8 @@ routes the two changed nets with every other net held
 committed files, it changed the wires of those 2 nets only, and `signoff
 run signoff/srx_top_monitor_done.toml --only frozen,goals` measured 2 nets
 rerouted (at most 10) and no cell added, removed, resized or moved, with
-[frozen] passed (`runs/eco_monitor_done.rst`). **The ECO layout's whole
+[frozen] passed; `--only routing,slack,equiv` passed too (setup +9.9 ps,
+hold +5.0 ps; `runs/eco_monitor_done.rst`). **The ECO layout's whole
 sign-off has not been run**, nor its `--record` and `--release` runs, so
 the current RTL is not signed off.
 
@@ -45,13 +46,14 @@ from 0399a77 and release 1.0 from 957a626.
 
 The figures in the table come from release 1.2 at 51b9fc2: sign-off's from
 its `--release` runs, and those of the own checks from `make signoff`'s
-`checks` step. None is of the ECO layout.
+`checks` step; only the row of the current RTL's top is of the ECO layout
+(commit 00b3071's ECO script, run on the top rebuilt from 5b0bba0's files).
 
 | target | limit | measured |
 |---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2, `--record` and `--release`), setup +3.8 ps (SS), hold +10.7 ps (FF) |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2, `--record` and `--release`), setup +9.9 ps (SS), hold +5.0 ps (FF) |
-| top sign-off of the current RTL (ECO layout) | SIGNOFF PASS | whole run not made; on the ECO of the rebuilt final top, `--only frozen,goals`: nets_rerouted 2 (at most 10), cells added, removed, resized, moved 0, frozen 11 of 11 passed PARTIAL_ROW |
+| top sign-off of the current RTL (ECO layout) | SIGNOFF PASS | whole run not made; on the ECO of the rebuilt final top, `--only frozen,goals`: nets_rerouted 2 (at most 10), cells added, removed, resized, moved 0, frozen 11 of 11 passed; `--only routing,slack,equiv`: passed, setup +9.9 ps, hold +5.0 ps |
 | uncertainty, OCV | 27 ps setup, 10 ps hold, 5% | applied in every constraint file and in sign-off; slice views' arcs derated 0.895 and 1.110 by the slice's measured clock spread |
 | FEC ports | 578 ps out; freeze in 578 ps max, 50 ps min | met in sign-off's slack, both modes |
 | samples | 400 ps max, 89 ps min from clk_adc at the port | met in sign-off's slack of both levels |
