@@ -371,7 +371,7 @@ is the placed cell area with taps, without macros.
      - 3,939.3 (slice), 5,632.7 (top), sign-off
    * - `eco_monitor_done <eco_monitor_done.rst>`_
      - top, 2
-     - bench case of the window-done mend before (FAIL, 8 checks) and after (PASS); the ECO script with every other net held, on the slice's routed database (2 nets changed), the top's route-stage database and release 1.2's final top rebuilt from its files (signoff --only frozen,goals: frozen passed, nets_rerouted 2, cells 0; --only routing,slack,equiv passed); whole sign-off of the ECO layout not run
+     - bench case of the window-done mend before (FAIL, 8 checks) and after (PASS); the ECO script with every other net held, on the slice's routed database (2 nets changed), the top's route-stage database and release 1.2's final top rebuilt from its files (signoff --only frozen,goals: frozen passed, nets_rerouted 2, cells 0; --only routing,slack,equiv passed; scan bench 18 of 18); whole sign-off of the ECO layout not run
      - +9.9 (final top after the ECO, func SS; unchanged by it)
      - 0
      - +5.0 (FF; unchanged)

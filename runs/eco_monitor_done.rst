@@ -215,12 +215,21 @@ measured nets_rerouted 2 and frozen 11 of 11 passed.
    figures: wire_length_um=5.0446e+05 setup_slack_ns=0.009933 hold_slack_ns=0.004989
    SIGNOFF PARTIAL srx_top-monitor_done (not signed off): 3 passed
 
+``make eco-monitor-done-scan-sim`` and ``make
+eco-monitor-done-scan-sim-broken`` on the ECO layout's netlist (Icarus,
+13:45 to about 14:15, side by side):
+
+.. code-block:: text
+
+   scan-sim          scan: 18 passed, 0 failed   (chain 17: 543 flops, 4878 bits checked, 0 mismatched)
+   scan-sim-broken   scan: 17 passed, 1 failed   (the broken netlist's chain fails, as it must)
+
 Not run
 -------
 
 The whole sign-off of the ECO layout (``make eco-monitor-done-signoff``,
 a ``--record`` and a ``--release`` run; of its checks only frozen, goals,
 equiv, slack and routing were run, above), the ECO layout's views and
-hand-off (``make eco-monitor-done``), the own checks and the scan shift
-benches on it. On this machine the top's sign-off takes longer than was
-left in the working session after the rebuild.
+hand-off (``make eco-monitor-done``) and the own checks on it. On this
+machine the top's whole sign-off takes longer than was left in the working
+session after the rebuild.

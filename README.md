@@ -53,7 +53,7 @@ its `--release` runs, and those of the own checks from `make signoff`'s
 |---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2, `--record` and `--release`), setup +3.8 ps (SS), hold +10.7 ps (FF) |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.2, `--record` and `--release`), setup +9.9 ps (SS), hold +5.0 ps (FF) |
-| top sign-off of the current RTL (ECO layout) | SIGNOFF PASS | whole run not made; on the ECO of the rebuilt final top, `--only frozen,goals`: nets_rerouted 2 (at most 10), cells added, removed, resized, moved 0, frozen 11 of 11 passed; `--only routing,slack,equiv`: passed, setup +9.9 ps, hold +5.0 ps |
+| top sign-off of the current RTL (ECO layout) | SIGNOFF PASS | whole run not made; on the ECO of the rebuilt final top, `--only frozen,goals`: nets_rerouted 2 (at most 10), cells added, removed, resized, moved 0, frozen 11 of 11 passed; `--only routing,slack,equiv`: passed, setup +9.9 ps, hold +5.0 ps; scan 18 of 18 chains |
 | uncertainty, OCV | 27 ps setup, 10 ps hold, 5% | applied in every constraint file and in sign-off; slice views' arcs derated 0.895 and 1.110 by the slice's measured clock spread |
 | FEC ports | 578 ps out; freeze in 578 ps max, 50 ps min | met in sign-off's slack, both modes |
 | samples | 400 ps max, 89 ps min from clk_adc at the port | met in sign-off's slack of both levels |
@@ -145,8 +145,9 @@ only).
 - The mend's layout: the ECO has been run on release 1.2's final top
   (rebuilt from the committed files), but its views and hand-off (`make
   eco-monitor-done`), its whole sign-off (`make eco-monitor-done-signoff`,
-  a `--record` and a `--release` run), the own checks and the scan shift
-  benches on it have not been run, so the current RTL is not signed off.
+  a `--record` and a `--release` run) and the own checks on it have not
+  been run, so the current RTL is not signed off. Its scan shift bench
+  passes (18 of 18 chains; the broken netlist fails one, as it must).
   On this machine the rebuild of release 1.2's layouts took two working
   sessions (the slice's back end 102 minutes, the top 107 minutes to its
   route stage and 265 more to its hand-off).
